@@ -150,3 +150,70 @@ reset, or during which it enters reset, ends with an ERROR response.
 
 Counters are 32 bits and wrap. Configuration written over AHB reaches the core a few fabric and core cycles
 later (STATUS bit 1 reads 0 once it has); software that needs the value in force polls that bit.
+
+Slice ports
+-----------
+
+``rob_slice`` is hardened once and placed six times. Its ports are registered on both sides of its edge:
+every input is captured by a register inside the slice, and every output comes from a register, so that the
+top can treat each transfer as a fixed number of cycles. ``slice_id`` is a strap that names the slice in the
+handle's slice field. Transfers use credits wherever the receiver can fall behind; each side starts with the
+credit counts below when its reset ends, and a credit output is a one-cycle pulse that returns one credit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - ports
+     - rule
+   * - engine request
+     - ``engine_valid``, ``engine_tag``, ``engine_handle``; ``engine_credit``
+     - one cell of the home stream for the engine; 4 credits. The cell's write must be presented on the cell
+       write port of its slice no later than its engine request.
+   * - engine output
+     - ``request_valid``, ``request_free``, ``request_handle``, ``request_next``; ``request_credit``
+     - a link write ``next[request_handle] = request_next`` (``request_free`` low) or the free of a dropped
+       cell ``request_handle`` (``request_free`` high); 4 credits
+   * - link acknowledgement
+     - ``link_ack``
+     - one pulse for each link write of this engine that has reached its next-handle SRAM
+   * - descriptor
+     - ``descriptor_valid``, ``descriptor_data``; ``descriptor_credit``
+     - 8 credits, one for each entry of the east-edge descriptor FIFO
+   * - cell write
+     - ``cell_valid``, ``cell_bank``, ``cell_entry``, ``cell_data``, ``cell_header``; ``write_credit[b]``
+     - one cell a cycle; each write takes a credit of its bank, returned once the cell is in the SRAM or its
+       queued write is cancelled; 4 credits a bank
+   * - pool refill
+     - ``pool_request[b]``; ``pool_fill_valid[b]``, ``pool_fill_entry``
+     - each request pulse is answered by exactly one fill with an entry that was free and is now pooled;
+       the top keeps at most 8 pooled and requested handles a bank
+   * - link write in
+     - ``link_valid``, ``link_bank``, ``link_entry``, ``link_next``, ``link_engine``; ``link_credit[b]``
+     - one a cycle into the bank's link queue; 4 credits a bank; ``link_done_valid[b]`` with
+       ``link_done_engine`` pulses once the write is in the next-handle SRAM
+   * - free in
+     - ``free_valid``, ``free_bank``, ``free_entry``
+     - one a cycle; frees a stored entry (cancelling its queued write, if any); changes nothing otherwise
+   * - read
+     - ``read_valid[r]``, ``read_bank``, ``read_entry``; ``read_resp_*[r]``
+     - at most one read a bank a cycle; the response leaves exactly 4 cycles after the request enters, with
+       the stored cell, header and next handle, or ``read_resp_not_stored`` set; the read frees the entry
+   * - bank status
+     - ``bank_busy[b]``
+     - the bank's write or link queue holds 3 or more entries; the top then holds reads to it for a cycle
+   * - stream
+     - ``stream_enable``, ``start_sequence``, ``timeout_cycles``, ``lane_waiting``; ``release_sequence``
+     - configuration held stable by the top; ``lane_waiting`` says that the home lane holds a cell ahead of
+       the window
+   * - clocking
+     - ``wake``, ``gate_override``
+     - the slice's root clock gate is open while either is high, while the slice has work, during reset
+       and for 16 cycles after it
+
+Read requests and cell writes meet at a bank as follows. A read always takes the bank in the cycle after it
+enters; a cell write that meets it waits in the bank's write queue. An entry is stored from the cycle its cell
+write enters the slice, queue included. A read or free of an entry whose write is still queued takes the
+queued cell (a read returns it), cancels the write and returns its credit. A link write waits in the link
+queue and reaches the next-handle SRAM in a cycle with no read of that bank; a read of an entry whose link
+write is still queued returns the queued next handle.

@@ -17,7 +17,7 @@ module rob_slice #(
   input  logic [11:0]               start_sequence,
   input  logic [15:0]               timeout_cycles,
   output logic [11:0]               release_sequence,
-  output logic                      stream_active,
+  input  logic                      lane_waiting,
 
   // Engine requests from the home stream
   input  logic                      engine_valid,
