@@ -296,7 +296,8 @@ and corrects ECC. A port answers its requests in order. The response is not flow
 a read never loses at a bank.
 
 The drain matches the fill. Six streams deliver three cells a cycle, and three ports can read three cells a
-cycle when they spread their requests over different banks, as Piapiac-ROB interface asks of the host.
+cycle when they spread their requests over different banks. The host must therefore keep the three ports on
+different banks wherever it can, and the testbench's host model does so.
 
 Descriptor outputs (top, east band)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -561,17 +562,21 @@ slice edge is one register-to-register path of 884 ps. It is split as follows.
      - slice's share
      - slice constraint
    * - into the slice
-     - 600 ps, top register to slice pin
-     - 284 ps, pin to register including setup
-     - input delay 600 ps
+     - 500 ps, top register to slice pin
+     - 384 ps, pin to register including setup
+     - input delay 500 ps
    * - out of the slice
-     - 600 ps, slice pin to top register including setup
-     - 284 ps, register to pin
-     - output delay 600 ps
+     - 500 ps, slice pin to top register including setup
+     - 384 ps, register to pin
+     - output delay 500 ps
 
-Inside the slice a port register stands in the logic band within about 20 um of its pin, so the slice's share
-holds a buffer, the wire and the hold buffers that the fast corner may need. The top's share carries up to half
-a slice width along the spine, the crossing of the spine and the crossbar's six-way multiplexer.
+The top's share covers the clock-to-output of its spine register (about 60 ps at the slow corner with derates)
+and a buffered route of up to half a slice width (95 um) along the spine and the spine's height (90 um) across
+it. For this reason the top places a register in the spine at each column for every slice transfer, the crossbar
+outputs included. Inside the slice a port register stands in the 42 um logic band next to its pin, so the
+slice's share holds a short route, one or two buffers and the setup or clock-to-output, with room for the hold
+buffers that the fast corner may need. Inputs and outputs get the same shares because they see the same wires.
+Both hold budgets are 0 ps.
 
 SRAM paths
 ~~~~~~~~~~
@@ -655,13 +660,13 @@ extracted post-route figure. The margins hold at both levels.
      - 130 ps
      - as synthesis, with the macros placed
    * - placement
-     - 70 ps
-     - routing detours and the clock tree (skew up to about 30 ps)
-   * - clock tree
      - 40 ps
+     - the clock tree (skew up to about 30 ps), hold buffers and routing detours
+   * - clock tree
+     - 30 ps
      - routing detours and coupling
    * - global route
-     - 30 ps
+     - 25 ps
      - the detailed router's layer choice and vias
    * - detailed route
      - 15 ps

@@ -1,0 +1,226 @@
+Piapiac-ROB integration notes
+=============================
+
+Piapiac-ROB is delivered as one hard block, ``rob_top``, of 640 x 426 um on ASAP7. It contains six hardened
+copies of ``rob_slice`` and is closed at 1.1 GHz on the core clock and 500 MHz on the fabric clock. Signals are
+routed up to M7. M8 and M9 carry only power, and you connect the block's supplies on M9. This note gives what you
+need to place the block in the SmartNIC: its pins, clocks, resets, start-up sequence, supply and views. The
+behaviour at the ports and registers is specified in Piapiac-ROB interface, and the design and its budgets in
+Piapiac-ROB specification.
+
+Pins and edges
+--------------
+
+Every port is registered next to its edge inside the block. The exact pin positions are in the block's LEF,
+which is the reference for your floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - pins
+     - edge
+     - clock
+   * - ingress, streams 0 to 5
+     - ``ingress<s>_valid``, ``_ready``, ``_data[127:0]``, ``_tag[23:0]``
+     - 924
+     - west, spread along the edge in stream order from south to north
+     - ``clk``
+   * - read ports 0 to 2
+     - ``read<r>_valid``, ``_ready``, ``_handle[12:0]``, ``read<r>_resp_valid``, ``_data[255:0]``,
+       ``_tag[23:0]``, ``_next[12:0]``, ``_status[1:0]``
+     - 933
+     - east
+     - ``clk``
+   * - descriptors, streams 0 to 5
+     - ``descriptor<s>_valid``, ``_ready``, ``_data[63:0]``
+     - 396
+     - east
+     - ``clk``
+   * - AHB-Lite slave
+     - ``ahb_*``
+     - 93
+     - north, at the middle column
+     - ``fabric_clk``
+   * - clocks, resets and test
+     - ``clk``, ``fabric_clk``, ``rst_n``, ``fabric_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[29:0]``,
+       ``scan_out[29:0]``
+     - 66
+     - north, at the middle column
+     -
+
+West and east pins are on M4 and M6, north pins on M5 and M7. The timing budgets at the pins, the drivers and
+the loads that the block was closed with are given in Piapiac-ROB specification, Timing budgets. Each input was
+timed with a ``BUFx2_ASAP7_75t_R`` driver and each output with a 10 fF load, so you must buffer a longer route
+outside the block.
+
+The read response has no ready signal. Your host write engine must take a response in every cycle that
+``read<r>_resp_valid`` is high.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - function
+     - scan shift
+     - uncertainty the block was closed with
+   * - ``clk``
+     - 1.1 GHz (0.909 ns)
+     - 100 MHz
+     - setup 25 ps, hold 8 ps
+   * - ``fabric_clk``
+     - 500 MHz (2.0 ns)
+     - 100 MHz
+     - 60 ps
+
+The two clocks are asynchronous to each other, and you can deliver them with any phase. Both pins are on the
+north edge. The block's clock tree is balanced inside the block, and its insertion delay is in the block's
+Liberty views. Both clocks must run while their reset is asserted, because every flop but the reset
+synchronizers has a synchronous reset.
+
+Resets and their order
+----------------------
+
+``rst_n`` resets the core domain and ``fabric_rst_n`` the fabric domain. Both are active low. You can assert
+either one at any time without regard to its clock, and you can release it at any time, because the block
+synchronizes the release in its own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - hold asserted at least
+     - after release
+   * - ``rst_n``
+     - 16 ``clk`` cycles with ``clk`` running
+     - every stream disabled, ingress and read ready low until enabled, STATUS bit 0 reads 1
+   * - ``fabric_rst_n``
+     - 8 ``fabric_clk`` cycles with ``fabric_clk`` running
+     - configuration registers at their reset values, which are then copied to the core
+
+At power-up you assert both resets, start both clocks, wait the longer of the two hold times and release them in
+either order. Either reset can also be applied alone while the other domain runs. Piapiac-ROB specification,
+Clocks, resets and modes, says what each does alone.
+
+Software start-up sequence
+--------------------------
+
+After both resets have been released, software brings the block up over AHB-Lite as follows:
+
+1. Read ID and check that it is 0x524F4201.
+2. Poll STATUS until bit 0 reads 1, which shows that the core domain is out of reset.
+3. Write TIMEOUT, each stream's QUOTA and CONTROL if the reset values do not suit you.
+4. For each stream, write START_SEQUENCE with the sequence of the first segment that the sender will send.
+5. Poll STATUS until bit 1 reads 0, so that the start sequences are in force in the core.
+6. Write STREAM_CONTROL with ``enable`` set for each stream. ``ingress<s>_ready`` rises once the enable has
+   reached the core.
+
+The sender of each stream must start on the first beat of a cell. To stop a stream, you clear its ``enable``.
+Segments that are complete are still released, and incomplete ones are released by the timeout.
+
+After a core reset alone, every STREAM_CONTROL ``enable`` reads 0 and the rest of the configuration is kept. You
+repeat steps 2, 4, 5 and 6 with the sequence at which each sender restarts. Descriptors and cells that were in
+the block are lost, and every handle is free again.
+
+After a fabric reset alone, the configuration registers read their reset values, and once these reach the core
+every stream is disabled. Write SNAPSHOT, poll STATUS until bit 2 reads 0, and read each stream's
+RELEASE_SEQUENCE. Then write the configuration again (step 3) and enable the streams (step 6). The engines resume
+at their own release sequences and ignore START_SEQUENCE until the next core reset, so the senders continue
+where they stopped.
+
+Scan
+----
+
+The block has 30 scan chains, shifted at 100 MHz with ``scan_en`` and ``test_mode`` both at 1. ``test_mode``
+bypasses the reset synchronizers, so both resets act directly in that mode. Chains ``4s`` to ``4s+3`` run
+through ``u_slice<s>``, chains 24 to 28 through the top's core domain and chain 29 through the fabric domain.
+Every chain inverts, because ASAP7's scan flop has only a QN output. For functional operation you hold
+``scan_en`` and ``test_mode`` at 0.
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS, at the ASAP7 nominal 0.70 V. Timing is closed at the slow
+corner, 0.63 V. The static drop budget of 3% a rail (21 mV) is split into 2% for the top's grid and 1% inside
+each slice. The top's drop analysis feeds VDD and VSS at the following assumed bump array, so your package and
+redistribution layer must feed the block at least this densely. If they cannot, the top's drop must be analysed
+again with your feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - assumption
+   * - array
+     - a square array for each rail at 50 um pitch, the VSS array offset by 25 um in both directions from the
+       VDD array
+   * - first VDD bump
+     - 25 um from the west edge and 25 um from the south edge
+   * - bumps
+     - 104 VDD (13 columns of 8) and 96 VSS (12 columns of 8)
+   * - pad
+     - 20 x 20 um on M9, centred on the block's M9 straps
+   * - feed in the analysis
+     - each rail at its nominal voltage at every point of its M9 straps under each pad
+
+The block's M9 straps run north and south under each column of pads, VDD and VSS alternating every 25 um. The
+SRAMs alone draw 233 mW (333 mA), about 3.2 mA a VDD bump, at the stated 2.0 mW for each 256x64 and 1.2 mW for
+each 256x32. The standard-cell power comes from the sustained workload and is reported with the block's sign-off
+results.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``rob_top``
+     - ``rob_slice``
+   * - GDS
+     - merged, with the six slices and the SRAM layouts
+     - the slice alone
+   * - LEF
+     - abstract with pins on its edges and obstructions to M9
+     - abstract with pins on its north edge and obstructions to M6
+   * - Liberty
+     - slow, typical and fast, each written in a session of its own
+     - slow, typical and fast
+   * - netlist
+     - routed, with scan chains stitched
+     - routed, with scan chains stitched
+   * - SPEF
+     - extracted from the routed top
+     - extracted from the routed slice
+   * - SDC
+     - one file for the ``func`` and ``shift`` modes, chosen by ``SIGNOFF_MODE``
+     - the same for the slice
+
+The SRAM macros (``fakeram_256x64`` and ``fakeram7_256x32``) are not part of the hand-off. You take their LEF
+and Liberty from the ASAP7 platform. The slice's views are needed only if you time the hierarchy flat.
+
+Figures that are estimates
+--------------------------
+
+The following figures do not rest on a full characterization, and you should treat them as estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - reason
+   * - every delay through an SRAM, the read latency's SRAM stage and the Liberty arcs that include it
+     - the SRAM views are typical only, timed with a 10% derate
+   * - SRAM power and the static drop that rests on it
+     - 2.0 and 1.2 mW are stated figures, not the views' own
+   * - the block's bump array and the top's drop
+     - the array is assumed, not taken from the SmartNIC's package
+   * - the cell counts (34,000 at the top and 47,000 a slice) until synthesis, and the spine's height until global
+       routing
+     - derived in Piapiac-ROB specification, Floorplan, before the first run
