@@ -16,7 +16,7 @@ second.
      - fix
      - covered by
    * - R1
-     - Port 0 accepts a read of slice 1, bank 2, then a read of slice 4. A cell write takes the first read's bank,
+     - Port 0 accepts a read of slice 1, bank 2, then a read of slice 4. A cell write takes the bank of the first read,
        and the ready output cannot fall in time, so the first response either collides with the second on the
        return bus or arrives after it.
      - serious
@@ -28,7 +28,7 @@ second.
      - With writes winning, about a quarter of reads lose, the drain falls to about 2.2 cells a cycle against a
        fill of three, the buffer fills in about 6,000 cycles and ingress drops to about 70% of line rate.
      - serious
-     - R1's rule, and a host that spreads its three ports over different banks. The goal stays at full line rate
+     - The rule of R1, and a host that spreads its three ports over different banks. The goal stays at full line rate
        on every stream.
      - ``workload``
    * - R3
@@ -38,9 +38,9 @@ second.
      - An eight-entry descriptor FIFO at the east edge, with credits back to the engine.
      - ``ordering``
    * - R4
-     - A cell of stream 0 is steered to slice 3. Its read names no stream, so stream 0's held count never falls.
+     - A cell of stream 0 is steered to slice 3. Its read names no stream, so the held count of stream 0 never falls.
      - serious
-     - The stored header carries the stream, and every free reports it to the allocator.
+     - The stored header carries the stream, and each free reports it to the allocator.
      - ``full``
    * - R5
      - A timeout releases segment 40 with cells 0 and 3. Cell 1 arrives before the release leaves, is linked and
@@ -52,7 +52,7 @@ second.
      - Slice 3 is idle and gated. A link write from engine 0 reaches it, is not clocked in and is never
        acknowledged, so stream 0 stops.
      - serious
-     - The link network raises the target slice's ``wake`` for every link write, free, acknowledgement and
+     - The link network raises ``wake`` of the target slice for each link write, free, acknowledgement and
        credit.
      - ``idle_wake``
    * - R7
@@ -111,7 +111,7 @@ second.
      - The size ceiling of twice the estimate lets a slice of 141,000 cells pass, above what sign-off can run
        in one level.
      - serious
-     - Not changed. The ceiling stays at twice each level's estimate, because synthesis settings alone move the
+     - Not changed. The ceiling stays at twice the estimate of each level, because synthesis settings alone move the
        count by half. The count is taken at the first synthesis, ``BANKS`` is set from it, and the tool's
        capacity is checked there.
      - first synthesis
@@ -140,7 +140,7 @@ second.
      - A slice is gated when the core reset arrives. Its flops see no clock edge and keep their state through a
        synchronous reset.
      - serious
-     - Every functional clock gate is open during a core reset and 16 cycles after, and while configuration
+     - All functional clock gates are open during a core reset and 16 cycles after, and while configuration
        inputs change.
      - ``idle_wake``
    * - S5

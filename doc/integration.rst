@@ -3,7 +3,7 @@ Piapiac-ROB integration notes
 
 Piapiac-ROB is delivered as one hard block, ``rob_top``, of 640 x 426 um on ASAP7. It contains six hardened
 copies of ``rob_slice`` and is closed at 1.1 GHz on the core clock and 500 MHz on the fabric clock. Signals are
-routed up to M7. M8 and M9 carry only power, and you connect the block's supplies on M9. This note gives what you
+routed up to M7. M8 and M9 carry only power, and you connect the supplies on M9. This note gives what you
 need to place the block in the SmartNIC: its pins, clocks, resets, start-up sequence, supply and views. The
 behaviour at the ports and registers is specified in Piapiac-ROB interface, and the design and its budgets in
 Piapiac-ROB specification.
@@ -11,7 +11,7 @@ Piapiac-ROB specification.
 Pins and edges
 --------------
 
-Every port is registered next to its edge inside the block. The exact pin positions are in the block's LEF,
+Each port is registered next to its edge inside the block. The exact pin positions are in the LEF of the block,
 which is the reference for your floorplan.
 
 .. list-table::
@@ -55,7 +55,7 @@ the loads that the block was closed with are given in Piapiac-ROB specification,
 timed with a ``BUFx2_ASAP7_75t_R`` driver and each output with a 10 fF load, so you must buffer a longer route
 outside the block.
 
-The read response has no ready signal. Your host write engine must take a response in every cycle that
+The read response has no ready signal. Your host write engine must take a response in each cycle that
 ``read<r>_resp_valid`` is high.
 
 Clocks
@@ -78,8 +78,8 @@ Clocks
      - 60 ps
 
 The two clocks are asynchronous to each other, and you can deliver them with any phase. Both pins are on the
-north edge. The block's clock tree is balanced inside the block, and its insertion delay is in the block's
-Liberty views. Both clocks must run while their reset is asserted, because every flop but the reset
+north edge. The clock tree is balanced inside the block, and its insertion delay is in the Liberty views of the
+block. Both clocks must run while their reset is asserted, because all flops but the reset
 synchronizers has a synchronous reset.
 
 Resets and their order
@@ -97,7 +97,7 @@ synchronizes the release in its own domain.
      - after release
    * - ``rst_n``
      - 16 ``clk`` cycles with ``clk`` running
-     - every stream disabled, ingress and read ready low until enabled, STATUS bit 0 reads 1
+     - all streams disabled, ingress and read ready low until enabled, STATUS bit 0 reads 1
    * - ``fabric_rst_n``
      - 8 ``fabric_clk`` cycles with ``fabric_clk`` running
      - configuration registers at their reset values, which are then copied to the core
@@ -113,7 +113,7 @@ After both resets have been released, software brings the block up over AHB-Lite
 
 1. Read ID and check that it is 0x524F4201.
 2. Poll STATUS until bit 0 reads 1, which shows that the core domain is out of reset.
-3. Write TIMEOUT, each stream's QUOTA and CONTROL if the reset values do not suit you.
+3. Write TIMEOUT, the QUOTA of each stream and CONTROL if the reset values do not suit you.
 4. For each stream, write START_SEQUENCE with the sequence of the first segment that the sender will send.
 5. Poll STATUS until bit 1 reads 0, so that the start sequences are in force in the core.
 6. Write STREAM_CONTROL with ``enable`` set for each stream. ``ingress<s>_ready`` rises once the enable has
@@ -122,9 +122,9 @@ After both resets have been released, software brings the block up over AHB-Lite
 The sender of each stream must start on the first beat of a cell. To stop a stream, you clear its ``enable``.
 Segments that are complete are still released, and incomplete ones are released by the timeout.
 
-After a core reset alone, every STREAM_CONTROL ``enable`` reads 0 and the rest of the configuration is kept. You
+After a core reset alone, each STREAM_CONTROL ``enable`` reads 0 and the rest of the configuration is kept. You
 repeat steps 2, 4, 5 and 6 with the sequence at which each sender restarts. Descriptors and cells that were in
-the block are lost, and every handle is free again.
+the block are lost, and all handles are free again.
 
 After a fabric reset alone, the configuration registers read their reset values, and once these reach the core
 every stream is disabled. Write SNAPSHOT, poll STATUS until bit 2 reads 0, and read each stream's
@@ -137,17 +137,17 @@ Scan
 
 The block has 30 scan chains, shifted at 100 MHz with ``scan_en`` and ``test_mode`` both at 1. ``test_mode``
 bypasses the reset synchronizers, so both resets act directly in that mode. Chains ``4s`` to ``4s+3`` run
-through ``u_slice<s>``, chains 24 to 28 through the top's core domain and chain 29 through the fabric domain.
-Every chain inverts, because ASAP7's scan flop has only a QN output. For functional operation you hold
+through ``u_slice<s>``, chains 24 to 28 through the core domain of the top and chain 29 through the fabric domain.
+The chains invert, because the ASAP7 scan flop has only a QN output. For functional operation you hold
 ``scan_en`` and ``test_mode`` at 0.
 
 Power
 -----
 
 The block has one supply, VDD, and one ground, VSS, at the ASAP7 nominal 0.70 V. Timing is closed at the slow
-corner, 0.63 V. The static drop budget of 3% a rail (21 mV) is split into 2% for the top's grid and 1% inside
-each slice. The top's drop analysis feeds VDD and VSS at the following assumed bump array, so your package and
-redistribution layer must feed the block at least this densely. If they cannot, the top's drop must be analysed
+corner, 0.63 V. The static drop budget of 3% a rail (21 mV) is split into 2% for the grid of the top and 1% inside
+each slice. The drop analysis of the top feeds VDD and VSS at the following assumed bump array, so your package and
+redistribution layer must feed the block at least this densely. If they cannot, the drop of the top must be analysed
 again with your feed points.
 
 .. list-table::
@@ -163,19 +163,19 @@ again with your feed points.
    * - bumps
      - 104 VDD (13 columns of 8) and 96 VSS (12 columns of 8)
    * - pad
-     - 20 x 20 um on M9, centred on the block's M9 straps
+     - 20 x 20 um on M9, centred on the M9 straps of the block
    * - feed in the analysis
-     - each rail at its nominal voltage at every point of its M9 straps under each pad
+     - each rail at its nominal voltage at each point of its M9 straps under a pad
 
-The block's M9 straps run north and south under each column of pads, VDD and VSS alternating every 25 um. The
+The M9 straps of the block run north and south under each column of pads, VDD and VSS alternating every 25 um. The
 SRAMs alone draw 233 mW (333 mA), about 3.2 mA a VDD bump, at the stated 2.0 mW for each 256x64 and 1.2 mW for
-each 256x32. The standard-cell power comes from the sustained workload and is reported with the block's sign-off
-results.
+each 256x32. The standard-cell power comes from the sustained workload and is reported with the sign-off
+results of the block.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the repository.
+The Makefile builds these views from the repository.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +203,7 @@ The Makefile builds every view from the repository.
      - the same for the slice
 
 The SRAM macros (``fakeram_256x64`` and ``fakeram7_256x32``) are not part of the hand-off. You take their LEF
-and Liberty from the ASAP7 platform. The slice's views are needed only if you time the hierarchy flat.
+and Liberty from the ASAP7 platform. The views of the slice are needed only if you time the hierarchy flat.
 
 Figures that are estimates
 --------------------------
@@ -215,12 +215,12 @@ The following figures do not rest on a full characterization, and you should tre
 
    * - figure
      - reason
-   * - every delay through an SRAM, the read latency's SRAM stage and the Liberty arcs that include it
+   * - every delay through an SRAM, the SRAM stage of the read latency and the Liberty arcs that include it
      - the SRAM views are typical only, timed with a 10% derate
    * - SRAM power and the static drop that rests on it
      - 2.0 and 1.2 mW are stated figures, not the views' own
-   * - the block's bump array and the top's drop
-     - the array is assumed, not taken from the SmartNIC's package
-   * - the cell counts (34,000 at the top and 47,000 a slice) until synthesis, and the spine's height until global
+   * - the bump array and the drop of the top
+     - the array is assumed, not taken from the package of the SmartNIC
+   * - the cell counts (34,000 at the top and 47,000 a slice) until synthesis, and the height of the spine until global
        routing
      - derived in Piapiac-ROB specification, Floorplan, before the first run
