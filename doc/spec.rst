@@ -746,7 +746,7 @@ slices where they stand. It runs in Verilator at full size, all runs together un
      - each counterexample of the protocol models as a directed case
 
 Sign-off and project checks
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command is configured for ``rob_slice`` and ``rob_top``. It runs the testbench on the RTL and the
 netlists, coverage and mutants, equivalence, clock-domain crossings, timing in both modes at the slow and fast
