@@ -175,7 +175,7 @@ results of the block.
 Hand-off views
 --------------
 
-The Makefile builds these views from the repository.
+The Makefile must build each of these views from a clean checkout.
 
 .. list-table::
    :header-rows: 1
