@@ -515,8 +515,8 @@ activity.
 Timing budgets
 --------------
 
-Every path is timed at the slow corner (SS, 0.63 V, 100 C) with 5% derates on cells and nets, early and late,
-and 10% on the SRAMs, whose views are typical only. A register-to-register path has 884 ps after the 25 ps
+Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with 5% derates on cells and
+nets, early and late, and 10% on the SRAMs, whose views are typical only. A register-to-register path has 884 ps after the 25 ps
 setup uncertainty, which is about 12 to 14 gate levels. The clock-to-output of an SRAM counts against the cycle in
 which its data lands.
 
