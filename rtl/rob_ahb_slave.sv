@@ -95,7 +95,7 @@ module rob_ahb_slave (
   logic        stream_block;
   logic [2:0]  stream;
   logic [3:0]  offset;
-  logic [2:0]  counter;
+  logic [31:0] stream_words [8][16];
   logic        transfer;
   logic        commit;
   logic [31:0] read_value;
@@ -107,7 +107,6 @@ module rob_ahb_slave (
   assign stream_block = in_stream_block(access_word[9:4]);
   assign stream = 3'(access_word[9:4] - 6'd4);
   assign offset = access_word[3:0];
-  assign counter = 3'(offset - OFFSET_FIRST_COUNTER);
   assign commit = (phase == PHASE_IDLE) && write_pending;
 
   // Drive the data phase
@@ -242,28 +241,37 @@ module rob_ahb_slave (
     end
   end
 
+  // Lay out the stream blocks; words 6 and 7 and offsets 10 to 15 read 0
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < 16; k++) begin
+        stream_words[s][k] = '0;
+      end
+    end
+    for (int s = 0; s < 6; s++) begin
+      stream_words[s][OFFSET_STREAM_CONTROL] = {31'd0, stream_enable[s]};
+      stream_words[s][OFFSET_START_SEQUENCE] = {20'd0, start_sequence[s*12 +: 12]};
+      stream_words[s][OFFSET_QUOTA] = {19'd0, quota[s*13 +: 13]};
+      stream_words[s][OFFSET_RELEASE_SEQUENCE] = {20'd0, snapshot_release_sequence[s*12 +: 12]};
+      stream_words[s][OFFSET_HELD] = {19'd0, snapshot_held_count[s*13 +: 13]};
+      for (int k = 0; k < 5; k++) begin
+        stream_words[s][int'(OFFSET_FIRST_COUNTER) + k] = snapshot_stream_counters[(5*s + k)*32 +: 32];
+      end
+    end
+  end
+
   // Select the read data
   always_comb begin
     read_value = '0;
     if (stream_block) begin
-      case (offset)
-        OFFSET_STREAM_CONTROL: read_value = {31'd0, stream_enable[stream]};
-        OFFSET_START_SEQUENCE: read_value = {20'd0, start_sequence[stream*12 +: 12]};
-        OFFSET_QUOTA: read_value = {19'd0, quota[stream*13 +: 13]};
-        OFFSET_RELEASE_SEQUENCE: read_value = {20'd0, snapshot_release_sequence[stream*12 +: 12]};
-        OFFSET_HELD: read_value = {19'd0, snapshot_held_count[stream*13 +: 13]};
-        default: begin
-          if (offset >= OFFSET_FIRST_COUNTER && offset <= OFFSET_LAST_COUNTER) begin
-            read_value = snapshot_stream_counters[(int'(stream)*5 + int'(counter))*32 +: 32];
-          end
-        end
-      endcase
+      read_value = stream_words[stream][offset];
     end else begin
       case (access_word)
         ADDRESS_ID: read_value = BLOCK_ID;
         ADDRESS_CONTROL: read_value = {31'd0, gate_override};
         ADDRESS_TIMEOUT: read_value = {16'd0, timeout_cycles};
-        ADDRESS_ECC_INJECT: read_value = {ecc_inject_arm, 8'd0, ecc_inject_stream, 1'b0, ecc_inject_double, ecc_inject_bit1, ecc_inject_bit0};
+        ADDRESS_ECC_INJECT: read_value = {ecc_inject_arm, 8'd0, ecc_inject_stream, 1'b0, ecc_inject_double,
+                                          ecc_inject_bit1, ecc_inject_bit0};
         ADDRESS_STATUS: read_value = {29'd0, snapshot_busy, config_busy, core_up};
         ADDRESS_ECC_CORRECTED: read_value = snapshot_ecc_counters[31:0];
         ADDRESS_ECC_UNCORRECTABLE: read_value = snapshot_ecc_counters[63:32];
