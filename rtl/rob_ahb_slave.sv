@@ -209,7 +209,7 @@ module rob_ahb_slave (
             ecc_inject_stream <= ahb_wdata[22:20];
             ecc_inject_arm <= ahb_wdata[31];
             config_written <= 1'b1;
-            ecc_arm_written <= ahb_wdata[31];
+            ecc_arm_written <= ahb_wdata[31] && core_up;
           end
           default: begin
           end

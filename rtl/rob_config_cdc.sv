@@ -41,7 +41,8 @@ module rob_config_cdc #(
 
   // Start a copy once the last one has been released
   assign start = core_up && (handshake == HANDSHAKE_IDLE) && pending && !acknowledge_sync;
-  assign config_busy = pending || (handshake == HANDSHAKE_REQUEST);
+  // Count a write as busy in the cycle it is made, before pending rises
+  assign config_busy = config_written || pending || (handshake == HANDSHAKE_REQUEST);
 
   // Track what the core has not yet received
   always_ff @(posedge fabric_clk) begin

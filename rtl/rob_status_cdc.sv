@@ -34,7 +34,8 @@ module rob_status_cdc #(
 
   // Start a snapshot once the last one has been released
   assign start = core_up && (handshake == HANDSHAKE_IDLE) && pending && !acknowledge_sync;
-  assign snapshot_busy = pending || (handshake == HANDSHAKE_REQUEST);
+  // Count a request as busy in the cycle it is made, before pending rises
+  assign snapshot_busy = snapshot_request || pending || (handshake == HANDSHAKE_REQUEST);
 
   // Run the fabric half of the handshake. Only a core reset, seen as core_up low, returns it to idle, and it then
   // leaves a snapshot pending so that the counters are read again once the core is back.
