@@ -1,0 +1,34 @@
+include = "signoff/rob_top.limits.toml"
+design = "designs/rob_top.json"
+patience = 4
+
+[files]
+synth = "build/rob_top/1_synth.v"
+def = "build/rob_top/6_final.def"
+gds = "build/rob_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rob_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob_top.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "rob_slice"
+lef = "build/rob_slice/abstract/rob_slice.lef"
+gds = "build/rob_slice/6_final.gds"
+lib = { slow = "build/rob_slice/abstract/rob_slice_SS.lib", typical = "build/rob_slice/abstract/rob_slice_TT.lib", fast = "build/rob_slice/abstract/rob_slice_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
