@@ -37,10 +37,11 @@ Both beats of a cell carry the same tag. A cell is in the window of its stream w
 Register map
 ------------
 
-AHB-Lite, 32-bit words, word addresses only (``ahb_addr[1:0]`` ignored). Only single transfers of 32 bits
-are supported; other sizes are treated as 32-bit. Unmapped addresses read 0, ignore writes and respond OKAY.
-Registers marked *core* are served from the core domain; an access to them while the core domain is in
-reset, or during which it enters reset, ends with an ERROR response.
+The registers sit behind an AHB-Lite slave on ``fabric_clk``. Every register is a 32-bit word at a word
+address, and ``ahb_addr[1:0]``, ``ahb_size``, ``ahb_burst`` and ``ahb_prot`` are ignored, so every transfer is
+taken as a single 32-bit access. Unmapped addresses and reserved bits read 0, and writes to them are ignored
+with an OKAY response. The configuration registers (RW) live in the fabric domain and are copied to the core as
+a whole. The registers marked *core* show a snapshot of state kept in the core domain.
 
 .. list-table::
    :header-rows: 1
@@ -64,44 +65,44 @@ reset, or during which it enters reset, ends with an ERROR response.
      - TIMEOUT
      - RW
      - 0x1000
-     - ``[15:0]`` segment timeout in core cycles; 0 disables the timeout
+     - ``[15:0]`` segment timeout in core cycles, where 0 disables the timeout
    * - 0x00C
      - ECC_INJECT
      - RW
      - 0
      - ``[8:0]`` first bit, ``[17:9]`` second bit (of the 288 stored bits), ``[18]`` flip two bits,
-       ``[22:20]`` stream, ``[31]`` arm; writing arm as 1 flips the chosen bits of the next cell that the stream
-       writes; reads return the last value written
+       ``[22:20]`` stream, ``[31]`` arm. Writing arm as 1 flips the chosen bits of the next cell that the
+       stream writes. Reads return the fields and the arm bit last written.
    * - 0x010
      - SNAPSHOT
      - WO, core
      - 
-     - writing any value copies every status counter and release sequence into the readable snapshot
+     - writing any value takes a new snapshot of every register marked *core*, and reads return 0
    * - 0x014
      - STATUS
      - RO
      - 
-     - bit 0 core domain out of reset, bit 1 configuration transfer in progress, bit 2 snapshot in progress
+     - bit 0 core domain up, bit 1 configuration copy in progress, bit 2 snapshot in progress
    * - 0x020
      - ECC_CORRECTED
      - RO, core
      - 0
-     - corrected read count (snapshot)
+     - reads with a corrected error, over the three read ports
    * - 0x024
      - ECC_UNCORRECTABLE
      - RO, core
      - 0
-     - uncorrectable read count (snapshot)
+     - reads with an uncorrectable error, over the three read ports
    * - 0x028
      - FREE_HANDLES
      - RO, core
      - 4608
-     - free entries over all banks (snapshot)
+     - free entries over all banks
    * - 0x100 + 0x40 s
      - STREAM_CONTROL
      - RW
      - 0
-     - bit 0 ``enable`` of stream s
+     - bit 0 ``enable`` of stream s, which reads 0 and cannot be set while STATUS bit 0 reads 0
    * - 0x104 + 0x40 s
      - START_SEQUENCE
      - RW
@@ -116,40 +117,111 @@ reset, or during which it enters reset, ends with an ERROR response.
      - RELEASE_SEQUENCE
      - RO, core
      - 0
-     - the engine's release sequence (snapshot)
+     - ``[11:0]`` the engine's release sequence
    * - 0x110 + 0x40 s
      - HELD
      - RO, core
      - 0
-     - cells held by the stream (snapshot)
+     - ``[12:0]`` cells held by the stream
    * - 0x114 + 0x40 s
      - ACCEPTED
      - RO, core
      - 0
-     - cells accepted (snapshot)
+     - cells accepted
    * - 0x118 + 0x40 s
      - DUPLICATES
      - RO, core
      - 0
-     - duplicate cells dropped (snapshot)
+     - duplicate cells dropped
    * - 0x11C + 0x40 s
      - WINDOW_DROPS
      - RO, core
      - 0
-     - cells behind the window dropped (snapshot)
+     - cells behind the window dropped
    * - 0x120 + 0x40 s
      - MALFORMED
      - RO, core
      - 0
-     - segments released as malformed (snapshot)
+     - segments released as malformed
    * - 0x124 + 0x40 s
      - TIMEOUTS
      - RO, core
      - 0
-     - segments released by timeout (snapshot)
+     - segments released by timeout
 
-Counters are 32 bits and wrap. Configuration written over AHB reaches the core a few fabric and core cycles
-later (STATUS bit 1 reads 0 once it has); software that needs the value in force polls that bit.
+The counters are 32 bits wide and wrap. The reset column of a register marked *core* gives the value in the
+snapshot that is taken by itself after a core reset.
+
+Responses
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - wait states
+     - response
+   * - write to any register except SNAPSHOT
+     - 0
+     - OKAY
+   * - read of a register not marked *core*
+     - 1
+     - OKAY
+   * - read of a register marked *core*
+     - 1, or more while STATUS bit 2 is set
+     - OKAY
+   * - write to SNAPSHOT
+     - until the snapshot is taken, 7 at the nominal clocks when no snapshot is already in progress
+     - OKAY
+   * - any transfer to a register marked *core* while the core domain is down
+     - 
+     - ERROR
+
+A transfer to a register marked *core* ends with ERROR when the slave sees the core domain down in its address
+phase or in any of its wait states. The core domain is down from the assertion of ``rst_n`` until STATUS bit 0
+reads 1. The slave sees the assertion at most one core cycle plus three fabric cycles after ``rst_n`` falls, so a
+transfer that ends within that time can still end with OKAY. STATUS bit 0 rises at most 19 core cycles plus three
+fabric cycles after ``rst_n`` is released.
+
+Configuration copies
+~~~~~~~~~~~~~~~~~~~~
+
+A write to a configuration register takes effect in the fabric domain at once, and reading the register back
+returns the new value. The whole configuration is then copied to the core, which takes each copy in a single
+core clock edge, so the core never holds part of one copy and part of another. Writes made while a copy is in
+flight go into the next copy, and copies reach the core in the order of the writes. STATUS bit 1 reads 1 from
+the cycle after the write until the core holds every value written, which is at most 13 fabric cycles plus 13
+core cycles after the write. When one value must be in force before another, such as START_SEQUENCE before
+``enable``, you write the first, wait for STATUS bit 1 to read 0, and then write the second.
+
+Writing ECC_INJECT with arm set raises ``ecc_inject_pulse`` for one core cycle when the copy that carries it
+reaches the core. The chosen bits and stream are in force from that cycle until a later copy changes them.
+Arms written before the copy of an earlier arm has started give a single pulse. An arm written while STATUS
+bit 0 reads 0, or not yet copied when the core domain goes down, is dropped.
+
+Snapshots
+~~~~~~~~~
+
+Writing SNAPSHOT samples every register marked *core* in one core cycle, and the write ends only when the
+sampled words are readable. Reads then return those values until the next snapshot. An event counted in the
+core before the SNAPSHOT write begins is always included, and an event after the write ends never is.
+
+After every core reset, a snapshot is taken by itself once the core domain is up. STATUS bit 2 reads 1 until
+it is done, and reads of registers marked *core* wait for it.
+
+Resets
+~~~~~~
+
+A fabric reset returns the slave and every configuration register to its reset value. Once the reset ends, the
+reset values are copied to the core, which runs on its last configuration until then. A copy or snapshot that
+is in flight when the fabric reset arrives still completes, so neither side takes a word that is being
+changed. A transfer in the first cycle after the fabric reset is served as usual.
+
+A core reset clears the counters and the core's copy of the configuration. The fabric keeps every
+configuration register except the stream enables, which read 0 from the time the slave sees the core domain
+down. Once the core domain is up, the configuration is copied to it again and a new snapshot is taken. A copy
+or snapshot that was in flight is abandoned and started again, so that the core never takes a word from before
+its reset.
 
 Slice ports
 -----------
