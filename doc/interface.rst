@@ -179,9 +179,9 @@ Responses
 
 A transfer to a register marked *core* ends with ERROR when the slave sees the core domain down in its address
 phase or in any of its wait states. The core domain is down from the assertion of ``rst_n`` until STATUS bit 0
-reads 1. The slave sees the assertion at most one core cycle plus three fabric cycles after ``rst_n`` falls, so a
-transfer that ends within that time can still end with OKAY. STATUS bit 0 rises at most 19 core cycles plus three
-fabric cycles after ``rst_n`` is released.
+reads 1. The slave sees the assertion at most five core cycles plus three fabric cycles after ``rst_n`` falls,
+so a transfer that ends within that time can still end with OKAY. STATUS bit 0 rises at most 24 core cycles
+plus three fabric cycles after ``rst_n`` is released.
 
 Configuration copies
 ~~~~~~~~~~~~~~~~~~~~
