@@ -1,0 +1,308 @@
+// Handle allocator and steering
+module rob_allocator #(
+  parameter int BANKS = 3,
+  parameter int ENGINE_QUEUE_DEPTH = 6
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // Lanes
+  input  logic [5:0]            lane_request,
+  output logic [5:0]            lane_grant,
+  output logic [5:0]            quota_ok,
+  output logic [5:0]            reserve_ok,
+  input  logic [6*13-1:0]       quota,
+
+  // Crossbar selection, one a slice output, and the target of every lane
+  output logic [5:0]            out_valid,
+  output logic [6*3-1:0]        out_source,
+  output logic [6*2-1:0]        out_bank,
+  output logic [6*8-1:0]        out_entry,
+  output logic [5:0]            launch_valid,
+  output logic [6*3-1:0]        launch_target,
+
+  // Handle pools, write credits and engine queue space
+  output logic [6*BANKS-1:0]    pool_request,
+  input  logic [6*BANKS-1:0]    pool_fill_valid,
+  input  logic [6*BANKS*8-1:0]  pool_fill_entry,
+  input  logic [6*BANKS-1:0]    write_credit,
+  input  logic [5:0]            engine_release,
+
+  // Frees by stream
+  input  logic [2:0]            read_free_valid,
+  input  logic [3*3-1:0]        read_free_stream,
+  input  logic [5:0]            drop_free,
+
+  // Status
+  output logic [6*13-1:0]       held_count,
+  output logic [7:0]            pooled_total,
+  output logic [5:0]            event_accepted,
+  output logic                  refill_active
+);
+
+  localparam int SLICES = 6;
+  localparam int POOL_BANKS = SLICES * BANKS;
+  localparam int BANK_BITS = 2;
+
+  // Bank state
+  logic [7:0]           pool_slot [POOL_BANKS][8];
+  logic [2:0]           pool_read [POOL_BANKS];
+  logic [2:0]           pool_write [POOL_BANKS];
+  logic [3:0]           pool_count [POOL_BANKS];
+  logic [3:0]           pool_pending [POOL_BANKS];
+  logic [2:0]           credit [POOL_BANKS];
+  logic [POOL_BANKS-1:0] available;
+  logic [POOL_BANKS-1:0] bank_granted;
+  logic [POOL_BANKS-1:0] refill;
+  logic [7:0]           pooled_sum;
+
+  // Slice state
+  logic [BANK_BITS-1:0] bank_pointer [SLICES];
+  logic [BANK_BITS-1:0] bank_pick [SLICES];
+  logic [7:0]           entry_pick [SLICES];
+  logic [SLICES-1:0]    slice_available;
+  logic [2:0]           foreign_pointer [SLICES];
+
+  // Stream state
+  logic [2:0]           engine_space [6];
+  logic [5:0]           engine_space_ok;
+  logic [12:0]          held [6];
+
+  // Grant terms
+  logic [5:0]           eligible;
+  logic [5:0]           home;
+  logic [5:0]           foreign;
+  logic [SLICES-1:0]    output_open;
+  logic [SLICES-1:0]    pick [6];
+  logic [5:0]           foreign_grant [SLICES];
+  logic [2:0]           foreign_source [SLICES];
+  logic [SLICES-1:0]    output_grant;
+  logic [2:0]           lane_target [6];
+
+  // Pick a bank in each slice, rotating from the last one used
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      logic found;
+      found = 1'b0;
+      bank_pick[slice] = bank_pointer[slice];
+      for (int offset = 0; offset < BANKS; offset++) begin
+        int bank;
+        bank = (int'(bank_pointer[slice]) + offset) % BANKS;
+        if (!found && available[slice*BANKS + bank]) begin
+          found = 1'b1;
+          bank_pick[slice] = BANK_BITS'(bank);
+        end
+      end
+      slice_available[slice] = found;
+      entry_pick[slice] = pool_slot[slice*BANKS + int'(bank_pick[slice])][pool_read[slice*BANKS + int'(bank_pick[slice])]];
+    end
+  end
+
+  // Send each lane home when its slice can take the cell
+  assign eligible = lane_request & engine_space_ok;
+  assign home = eligible & slice_available;
+  assign foreign = eligible & ~slice_available;
+  assign output_open = slice_available & ~home;
+
+  // Otherwise take the next open slice in a fixed rotation
+  always_comb begin
+    for (int lane = 0; lane < 6; lane++) begin
+      logic found;
+      found = 1'b0;
+      pick[lane] = '0;
+      for (int offset = 1; offset < SLICES; offset++) begin
+        if (!found && output_open[(lane + offset) % SLICES]) begin
+          found = 1'b1;
+          pick[lane][(lane + offset) % SLICES] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Settle lanes that pick one slice with a rotating priority
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      logic found;
+      found = 1'b0;
+      foreign_grant[slice] = '0;
+      foreign_source[slice] = 3'd0;
+      for (int offset = 0; offset < 6; offset++) begin
+        logic [2:0] lane;
+        lane = 3'((int'(foreign_pointer[slice]) + offset) % 6);
+        if (!found && foreign[lane] && pick[lane][slice]) begin
+          found = 1'b1;
+          foreign_grant[slice][lane] = 1'b1;
+          foreign_source[slice] = lane;
+        end
+      end
+      output_grant[slice] = home[slice] || found;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 6; lane++) begin
+      lane_grant[lane] = home[lane];
+      lane_target[lane] = 3'(lane);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (foreign_grant[slice][lane]) begin
+          lane_grant[lane] = 1'b1;
+          lane_target[lane] = 3'(slice);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        bank_granted[slice*BANKS + bank] = output_grant[slice] && int'(bank_pick[slice]) == bank;
+      end
+    end
+  end
+
+  // Register the selection for the crossbar
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= '0;
+      launch_valid <= '0;
+      event_accepted <= '0;
+    end else begin
+      out_valid <= output_grant;
+      launch_valid <= lane_grant;
+      event_accepted <= lane_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      out_source[3*slice +: 3] <= home[slice] ? 3'(slice) : foreign_source[slice];
+      out_bank[2*slice +: 2] <= 2'(bank_pick[slice]);
+      out_entry[8*slice +: 8] <= entry_pick[slice];
+    end
+    for (int lane = 0; lane < 6; lane++) begin
+      launch_target[3*lane +: 3] <= lane_target[lane];
+    end
+  end
+
+  // Rotate bank and foreign priorities
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        bank_pointer[slice] <= '0;
+        foreign_pointer[slice] <= 3'd0;
+      end
+    end else begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (output_grant[slice]) begin
+          bank_pointer[slice] <= int'(bank_pick[slice]) == BANKS - 1 ? '0 : BANK_BITS'(int'(bank_pick[slice]) + 1);
+        end
+        if (!home[slice] && output_grant[slice]) begin
+          foreign_pointer[slice] <= foreign_source[slice] == 3'd5 ? 3'd0 : foreign_source[slice] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // Keep each bank's pool, refill requests and write credits
+  for (genvar bank = 0; bank < POOL_BANKS; bank++) begin : g_bank
+    logic [3:0] count_base;
+    logic [2:0] credit_base;
+
+    assign count_base = pool_count[bank] + 4'(pool_fill_valid[bank]);
+    assign credit_base = credit[bank] + 3'(write_credit[bank]);
+    assign refill[bank] = pool_count[bank] + pool_pending[bank] < 4'd8;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pool_read[bank] <= 3'd0;
+        pool_write[bank] <= 3'd0;
+        pool_count[bank] <= 4'd0;
+        pool_pending[bank] <= 4'd0;
+        credit[bank] <= 3'd4;
+        available[bank] <= 1'b0;
+        pool_request[bank] <= 1'b0;
+      end else begin
+        if (pool_fill_valid[bank]) begin
+          pool_write[bank] <= pool_write[bank] + 3'd1;
+        end
+        if (bank_granted[bank]) begin
+          pool_read[bank] <= pool_read[bank] + 3'd1;
+        end
+        pool_count[bank] <= count_base - 4'(bank_granted[bank]);
+        pool_pending[bank] <= pool_pending[bank] + 4'(refill[bank]) - 4'(pool_fill_valid[bank]);
+        credit[bank] <= credit_base - 3'(bank_granted[bank]);
+        available[bank] <= bank_granted[bank] ? count_base > 4'd1 && credit_base > 3'd1
+                                              : count_base != 4'd0 && credit_base != 3'd0;
+        pool_request[bank] <= refill[bank];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pool_fill_valid[bank]) begin
+        pool_slot[bank][pool_write[bank]] <= pool_fill_entry[8*bank +: 8];
+      end
+    end
+  end
+
+  assign refill_active = |refill;
+
+  // Total the pooled handles for the free count
+  always_comb begin
+    pooled_sum = 8'd0;
+    for (int bank = 0; bank < POOL_BANKS; bank++) begin
+      pooled_sum = pooled_sum + 8'(pool_count[bank]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pooled_total <= 8'd0;
+    end else begin
+      pooled_total <= pooled_sum;
+    end
+  end
+
+  // Count engine queue space, cells held and quota room by stream
+  for (genvar stream = 0; stream < 6; stream++) begin : g_stream
+    logic [2:0]  space_base;
+    logic [2:0]  freed;
+    logic [12:0] held_base;
+    logic [13:0] limit;
+    logic [13:0] reserve_limit;
+
+    assign space_base = engine_space[stream] + 3'(engine_release[stream]);
+
+    always_comb begin
+      freed = 3'(drop_free[stream]);
+      for (int port = 0; port < 3; port++) begin
+        if (read_free_valid[port] && int'(read_free_stream[3*port +: 3]) == stream) begin
+          freed = freed + 3'd1;
+        end
+      end
+    end
+
+    assign held_base = held[stream] > 13'(freed) ? held[stream] - 13'(freed) : 13'd0;
+    assign limit = {1'b0, quota[13*stream +: 13]};
+    assign reserve_limit = limit + 14'd32;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        engine_space[stream] <= 3'(ENGINE_QUEUE_DEPTH);
+        engine_space_ok[stream] <= 1'b1;
+        held[stream] <= 13'd0;
+        quota_ok[stream] <= 1'b0;
+        reserve_ok[stream] <= 1'b0;
+      end else begin
+        engine_space[stream] <= space_base - 3'(lane_grant[stream]);
+        engine_space_ok[stream] <= lane_grant[stream] ? space_base > 3'd1 : space_base != 3'd0;
+        held[stream] <= held_base + 13'(lane_grant[stream]);
+        quota_ok[stream] <= lane_grant[stream] ? {1'b0, held_base} + 14'd1 < limit : {1'b0, held_base} < limit;
+        reserve_ok[stream] <= lane_grant[stream] ? {1'b0, held_base} + 14'd1 < reserve_limit
+                                                 : {1'b0, held_base} < reserve_limit;
+      end
+    end
+
+    assign held_count[13*stream +: 13] = held[stream];
+  end
+
+endmodule

@@ -1,0 +1,74 @@
+// Descriptor FIFO at the east edge
+module rob_descriptor_fifo #(
+  parameter int DEPTH = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Descriptors from the spine
+  input  logic        in_valid,
+  input  logic [63:0] in_data,
+
+  // Host port
+  output logic        descriptor_valid,
+  input  logic        descriptor_ready,
+  output logic [63:0] descriptor_data,
+
+  // One credit back to the engine for every descriptor taken
+  output logic        credit
+);
+
+  localparam int STORE = DEPTH - 1;
+
+  logic [63:0] slot [STORE];
+  logic [2:0]  read_pointer;
+  logic [2:0]  write_pointer;
+  logic [3:0]  count;
+  logic        taken;
+  logic        refill;
+  logic        from_store;
+  logic        store_in;
+
+  // The output register is the first entry; the store behind it holds the rest
+  assign taken = descriptor_valid && descriptor_ready;
+  assign refill = !descriptor_valid || taken;
+  assign from_store = refill && count != 4'd0;
+  assign store_in = in_valid && !(refill && count == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      descriptor_valid <= 1'b0;
+      read_pointer <= 3'd0;
+      write_pointer <= 3'd0;
+      count <= 4'd0;
+      credit <= 1'b0;
+    end else begin
+      if (refill) begin
+        descriptor_valid <= count != 4'd0 || in_valid;
+      end
+      if (from_store) begin
+        read_pointer <= int'(read_pointer) == STORE - 1 ? 3'd0 : read_pointer + 3'd1;
+      end
+      if (store_in) begin
+        write_pointer <= int'(write_pointer) == STORE - 1 ? 3'd0 : write_pointer + 3'd1;
+      end
+      count <= count + 4'(store_in) - 4'(from_store);
+      credit <= taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_in) begin
+      slot[write_pointer] <= in_data;
+    end
+    if (from_store) begin
+      descriptor_data <= slot[read_pointer];
+    end else if (refill && in_valid) begin
+      descriptor_data <= in_data;
+    end
+  end
+
+  // The engine never sends more descriptors than it holds credits for
+  assert property (@(posedge clk) !rst_n || !store_in || int'(count) < STORE || from_store);
+
+endmodule

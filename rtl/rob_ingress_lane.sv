@@ -1,0 +1,235 @@
+// Ingress lane
+module rob_ingress_lane #(
+  parameter int STREAM = 0
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic          gate_open,
+
+  // Host stream
+  input  logic          ingress_valid,
+  output logic          ingress_ready,
+  input  logic [127:0]  ingress_data,
+  input  logic [23:0]   ingress_tag,
+
+  // Stream state
+  input  logic          enable,
+  input  logic [11:0]   release_sequence,
+  input  logic          ecc_arm,
+  input  logic [287:0]  ecc_mask,
+
+  // Allocator
+  input  logic          quota_ok,
+  input  logic          reserve_ok,
+  output logic          request,
+  input  logic          grant,
+  output logic [287:0]  launch_data,
+  output logic [31:0]   launch_header,
+
+  // Status
+  output logic          lane_waiting,
+  output logic          active
+);
+
+  logic         gated_clk;
+  logic         accepted;
+
+  logic         beat_valid;
+  logic [127:0] beat_data;
+  logic [23:0]  beat_tag;
+  logic         first_valid;
+  logic         first_valid_next;
+  logic [127:0] first_data;
+  logic [23:0]  first_tag;
+  logic         pair;
+
+  logic [255:0] cell_bits;
+  logic [4:0]   byte_count_minus_one;
+  logic [25:0]  header_fields;
+  logic [5:0]   header_check;
+  logic [287:0] encoded;
+  logic [287:0] stored;
+  logic         armed;
+
+  logic [1:0]   slot_valid;
+  logic [1:0]   slot_valid_next;
+  logic [287:0] slot_data [2];
+  logic [31:0]  slot_header [2];
+  logic [1:0]   slot_hold;
+  logic [1:0]   slot_match;
+  logic         head;
+  logic         tail;
+  logic [1:0]   count;
+  logic         launch_slot;
+  logic [2:0]   beats_kept;
+
+  assign accepted = ingress_valid && ingress_ready;
+
+  // Gate the beat, pairing and queue storage
+  rob_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (accepted || beat_valid || gate_open),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // Edge register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= accepted;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (accepted) begin
+      beat_data <= ingress_data;
+      beat_tag <= ingress_tag;
+    end
+  end
+
+  // Pair two beats with equal tags; a lone older beat is dropped
+  assign pair = beat_valid && first_valid && beat_tag == first_tag;
+  assign first_valid_next = beat_valid ? !pair : first_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_valid <= 1'b0;
+    end else begin
+      first_valid <= first_valid_next;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (beat_valid && !pair) begin
+      first_data <= beat_data;
+      first_tag <= beat_tag;
+    end
+  end
+
+  // Encode the four data words and the header
+  assign cell_bits = {beat_data, first_data};
+
+  for (genvar word = 0; word < 4; word++) begin : g_word
+    logic [7:0] check;
+
+    rob_secded_encode #(
+      .DATA_BITS  (64),
+      .CHECK_BITS (8)
+    ) u_encode (
+      .data  (cell_bits[64*word +: 64]),
+      .check (check)
+    );
+
+    assign encoded[72*word +: 72] = {check, cell_bits[64*word +: 64]};
+  end
+
+  assign byte_count_minus_one = 5'(first_tag[5:0] - 6'd1);
+  assign header_fields = {3'(STREAM), byte_count_minus_one, first_tag[6], first_tag[11:7], first_tag[23:12]};
+
+  rob_secded_encode #(
+    .DATA_BITS  (26),
+    .CHECK_BITS (6)
+  ) u_header_encode (
+    .data  (header_fields),
+    .check (header_check)
+  );
+
+  // Flip the injected bits in the next cell after arming
+  assign stored = armed ? encoded ^ ecc_mask : encoded;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (ecc_arm) begin
+      armed <= 1'b1;
+    end else if (pair) begin
+      armed <= 1'b0;
+    end
+  end
+
+  // Two-slot cell queue
+  assign count = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]};
+  assign tail = slot_valid[head] ? !head : head;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      slot_valid_next[slot] = (slot_valid[slot] && !(grant && head == 1'(slot))) || (pair && tail == 1'(slot));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= 2'b00;
+      head <= 1'b0;
+    end else begin
+      slot_valid <= slot_valid_next;
+      if (grant) begin
+        head <= !head;
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic [11:0] sequence_next;
+    logic [11:0] distance;
+
+    always_ff @(posedge gated_clk) begin
+      if (pair && tail == 1'(slot)) begin
+        slot_data[slot] <= stored;
+        slot_header[slot] <= {header_check, header_fields};
+      end
+    end
+
+    // Judge the window for the entry every cycle
+    assign sequence_next = (pair && tail == 1'(slot)) ? first_tag[23:12] : slot_header[slot][11:0];
+    assign distance = sequence_next - release_sequence;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_hold[slot] <= 1'b0;
+        slot_match[slot] <= 1'b0;
+      end else begin
+        slot_hold[slot] <= !distance[11] && distance[10:8] != 3'd0;
+        slot_match[slot] <= distance == 12'd0;
+      end
+    end
+  end
+
+  // Ask for a handle
+  assign request = slot_valid[head] && !slot_hold[head] && (quota_ok || (reserve_ok && slot_match[head]));
+
+  // Keep the granted slot for the crossbar in the next cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      launch_slot <= 1'b0;
+    end else if (grant) begin
+      launch_slot <= head;
+    end
+  end
+
+  assign launch_data = slot_data[launch_slot];
+  assign launch_header = slot_header[launch_slot];
+
+  // Ready holds room for every beat that can arrive before it falls
+  assign beats_kept = 3'(accepted) + 3'(first_valid_next) + 3'({count + 2'(pair), 1'b0});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ingress_ready <= 1'b0;
+      lane_waiting <= 1'b0;
+    end else begin
+      ingress_ready <= enable && (grant ? beats_kept <= 3'd6 : beats_kept <= 3'd4);
+      lane_waiting <= slot_valid[head] && slot_hold[head];
+    end
+  end
+
+  assign active = beat_valid || first_valid || |slot_valid || lane_waiting;
+
+  // A cell is pushed only into a free slot
+  assert property (@(posedge clk) !rst_n || !pair || slot_valid != 2'b11);
+  assert property (@(posedge clk) !rst_n || !grant || slot_valid[head]);
+
+endmodule

@@ -1,0 +1,324 @@
+// Link write and free network
+module rob_link_network #(
+  parameter int BANKS = 3
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // Engine outputs
+  input  logic [5:0]           request_valid,
+  input  logic [5:0]           request_free,
+  input  logic [6*13-1:0]      request_handle,
+  input  logic [6*13-1:0]      request_next,
+  output logic [5:0]           request_credit,
+  output logic [5:0]           link_ack,
+
+  // Link writes into the banks
+  output logic [5:0]           link_valid,
+  output logic [6*2-1:0]       link_bank,
+  output logic [6*8-1:0]       link_entry,
+  output logic [6*13-1:0]      link_next,
+  output logic [6*3-1:0]       link_engine,
+  input  logic [6*BANKS-1:0]   link_credit,
+  input  logic [6*BANKS-1:0]   link_done_valid,
+  input  logic [6*BANKS*3-1:0] link_done_engine,
+
+  // Frees of dropped cells
+  output logic [5:0]           free_valid,
+  output logic [6*2-1:0]       free_bank,
+  output logic [6*8-1:0]       free_entry,
+  output logic [5:0]           drop_free,
+
+  output logic [5:0]           wake
+);
+
+  localparam int DEPTH = 4;
+  localparam int BANK_COUNT = 6 * BANKS;
+
+  // Input buffers, one an engine
+  logic [26:0]         buffer_slot [6][DEPTH];
+  logic [1:0]          buffer_read [6];
+  logic [1:0]          buffer_write [6];
+  logic [2:0]          buffer_count [6];
+  logic [3:0]          buffer_entry_valid [6];
+  logic [5:0]          head_valid;
+  logic [5:0]          head_free;
+  logic [12:0]         head_handle [6];
+  logic [12:0]         head_next [6];
+  logic [5:0]          head_routable;
+  logic [5:0]          head_discard;
+
+  // Routing
+  logic [2:0]          link_pointer [6];
+  logic [2:0]          free_pointer [6];
+  logic [5:0]          link_grant [6];
+  logic [5:0]          free_grant [6];
+  logic [2:0]          link_source [6];
+  logic [2:0]          free_source [6];
+  logic [5:0]          link_send;
+  logic [5:0]          free_send;
+  logic [5:0]          pop;
+  logic [2:0]          bank_credit [BANK_COUNT];
+
+  // Acknowledgements
+  logic [BANK_COUNT-1:0] done_valid;
+  logic [2:0]            done_engine [BANK_COUNT];
+  logic [4:0]            done_count [6];
+  logic [6:0]            ack_pending [6];
+  logic [5:0]            discard_ack;
+
+  // Output registers near the network and near the slices
+  logic [5:0]          near_link_valid;
+  logic [1:0]          near_link_bank [6];
+  logic [7:0]          near_link_entry [6];
+  logic [12:0]         near_link_next [6];
+  logic [2:0]          near_link_engine [6];
+  logic [5:0]          near_free_valid;
+  logic [1:0]          near_free_bank [6];
+  logic [7:0]          near_free_entry [6];
+  logic [5:0]          near_credit;
+  logic [5:0]          near_ack;
+  logic [5:0]          wake_source;
+  logic [5:0]          wake_register;
+  logic [5:0]          wake_hold;
+
+  // Buffer engine requests
+  for (genvar engine = 0; engine < 6; engine++) begin : g_buffer
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        buffer_read[engine] <= 2'd0;
+        buffer_write[engine] <= 2'd0;
+        buffer_count[engine] <= 3'd0;
+        buffer_entry_valid[engine] <= 4'd0;
+      end else begin
+        if (request_valid[engine]) begin
+          buffer_write[engine] <= buffer_write[engine] + 2'd1;
+        end
+        if (pop[engine]) begin
+          buffer_read[engine] <= buffer_read[engine] + 2'd1;
+        end
+        buffer_count[engine] <= buffer_count[engine] + 3'(request_valid[engine]) - 3'(pop[engine]);
+        for (int slot = 0; slot < DEPTH; slot++) begin
+          if (request_valid[engine] && int'(buffer_write[engine]) == slot) begin
+            buffer_entry_valid[engine][slot] <= 1'b1;
+          end else if (pop[engine] && int'(buffer_read[engine]) == slot) begin
+            buffer_entry_valid[engine][slot] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (request_valid[engine]) begin
+        buffer_slot[engine][buffer_write[engine]] <= {request_free[engine], request_handle[13*engine +: 13],
+                                                      request_next[13*engine +: 13]};
+      end
+    end
+
+    assign head_valid[engine] = buffer_count[engine] != 3'd0;
+    assign {head_free[engine], head_handle[engine], head_next[engine]} = buffer_slot[engine][buffer_read[engine]];
+    assign head_routable[engine] = head_handle[engine][12:10] < 3'd6 && int'(head_handle[engine][9:8]) < BANKS;
+    assign head_discard[engine] = head_valid[engine] && !head_routable[engine];
+  end
+
+  // Pick one link write and one free for every slice, rotating over the engines
+  always_comb begin
+    for (int slice = 0; slice < 6; slice++) begin
+      logic link_found;
+      logic free_found;
+      link_found = 1'b0;
+      free_found = 1'b0;
+      link_grant[slice] = '0;
+      free_grant[slice] = '0;
+      link_source[slice] = 3'd0;
+      free_source[slice] = 3'd0;
+      for (int offset = 0; offset < 6; offset++) begin
+        logic [2:0] engine;
+        int         bank;
+        logic       aimed;
+        engine = 3'((int'(link_pointer[slice]) + offset) % 6);
+        bank = slice * BANKS + int'(head_handle[engine][9:8]);
+        aimed = head_valid[engine] && head_routable[engine] && int'(head_handle[engine][12:10]) == slice;
+        if (!link_found && aimed && !head_free[engine] && bank_credit[bank % BANK_COUNT] != 3'd0) begin
+          link_found = 1'b1;
+          link_grant[slice][engine] = 1'b1;
+          link_source[slice] = engine;
+        end
+        engine = 3'((int'(free_pointer[slice]) + offset) % 6);
+        aimed = head_valid[engine] && head_routable[engine] && int'(head_handle[engine][12:10]) == slice;
+        if (!free_found && aimed && head_free[engine]) begin
+          free_found = 1'b1;
+          free_grant[slice][engine] = 1'b1;
+          free_source[slice] = engine;
+        end
+      end
+      link_send[slice] = link_found;
+      free_send[slice] = free_found;
+    end
+  end
+
+  always_comb begin
+    for (int engine = 0; engine < 6; engine++) begin
+      pop[engine] = head_discard[engine];
+      for (int slice = 0; slice < 6; slice++) begin
+        pop[engine] = pop[engine] || link_grant[slice][engine] || free_grant[slice][engine];
+      end
+      discard_ack[engine] = head_discard[engine] && !head_free[engine];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int slice = 0; slice < 6; slice++) begin
+        link_pointer[slice] <= 3'd0;
+        free_pointer[slice] <= 3'd0;
+      end
+    end else begin
+      for (int slice = 0; slice < 6; slice++) begin
+        if (link_send[slice]) begin
+          link_pointer[slice] <= link_source[slice] == 3'd5 ? 3'd0 : link_source[slice] + 3'd1;
+        end
+        if (free_send[slice]) begin
+          free_pointer[slice] <= free_source[slice] == 3'd5 ? 3'd0 : free_source[slice] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // Count link queue credits a bank
+  for (genvar bank = 0; bank < BANK_COUNT; bank++) begin : g_credit
+    logic credit_return;
+    logic taken;
+
+    assign taken = link_send[bank / BANKS] && int'(head_handle[link_source[bank / BANKS]][9:8]) == bank % BANKS;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit_return <= 1'b0;
+        bank_credit[bank] <= 3'd4;
+      end else begin
+        credit_return <= link_credit[bank];
+        bank_credit[bank] <= bank_credit[bank] + 3'(credit_return) - 3'(taken);
+      end
+    end
+  end
+
+  // Register the routed requests twice on their way to the slices
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      near_link_valid <= '0;
+      near_free_valid <= '0;
+      near_credit <= '0;
+      near_ack <= '0;
+      link_valid <= '0;
+      free_valid <= '0;
+      request_credit <= '0;
+      link_ack <= '0;
+      drop_free <= '0;
+    end else begin
+      near_link_valid <= link_send;
+      near_free_valid <= free_send;
+      near_credit <= pop;
+      for (int engine = 0; engine < 6; engine++) begin
+        near_ack[engine] <= ack_pending[engine] != 7'd0;
+        drop_free[engine] <= |{free_grant[0][engine], free_grant[1][engine], free_grant[2][engine],
+                               free_grant[3][engine], free_grant[4][engine], free_grant[5][engine]};
+      end
+      link_valid <= near_link_valid;
+      free_valid <= near_free_valid;
+      request_credit <= near_credit;
+      link_ack <= near_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 6; slice++) begin
+      near_link_bank[slice] <= head_handle[link_source[slice]][9:8];
+      near_link_entry[slice] <= head_handle[link_source[slice]][7:0];
+      near_link_next[slice] <= head_next[link_source[slice]];
+      near_link_engine[slice] <= link_source[slice];
+      near_free_bank[slice] <= head_handle[free_source[slice]][9:8];
+      near_free_entry[slice] <= head_handle[free_source[slice]][7:0];
+      link_bank[2*slice +: 2] <= near_link_bank[slice];
+      link_entry[8*slice +: 8] <= near_link_entry[slice];
+      link_next[13*slice +: 13] <= near_link_next[slice];
+      link_engine[3*slice +: 3] <= near_link_engine[slice];
+      free_bank[2*slice +: 2] <= near_free_bank[slice];
+      free_entry[8*slice +: 8] <= near_free_entry[slice];
+    end
+  end
+
+  // Gather link completions and pass them to their engines one a cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid <= '0;
+      for (int engine = 0; engine < 6; engine++) begin
+        done_count[engine] <= 5'd0;
+        ack_pending[engine] <= 7'd0;
+      end
+    end else begin
+      done_valid <= link_done_valid;
+      for (int engine = 0; engine < 6; engine++) begin
+        logic [4:0] total;
+        total = 5'(discard_ack[engine]);
+        for (int bank = 0; bank < BANK_COUNT; bank++) begin
+          if (done_valid[bank] && int'(done_engine[bank]) == engine) begin
+            total = total + 5'd1;
+          end
+        end
+        done_count[engine] <= total;
+        ack_pending[engine] <= ack_pending[engine] + 7'(done_count[engine]) - 7'(ack_pending[engine] != 7'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANK_COUNT; bank++) begin
+      done_engine[bank] <= link_done_engine[3*bank +: 3];
+    end
+  end
+
+  // Wake every slice that a transfer of the network will reach
+  always_comb begin
+    wake_source = '0;
+    for (int engine = 0; engine < 6; engine++) begin
+      if (request_valid[engine]) begin
+        wake_source[engine] = 1'b1;
+        if (request_handle[13*engine+10 +: 3] < 3'd6) begin
+          wake_source[request_handle[13*engine+10 +: 3]] = 1'b1;
+        end
+      end
+      if (buffer_count[engine] != 3'd0 || near_credit[engine] || near_ack[engine] || done_count[engine] != 5'd0
+          || ack_pending[engine] != 7'd0) begin
+        wake_source[engine] = 1'b1;
+      end
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        if (buffer_entry_valid[engine][slot] && buffer_slot[engine][slot][25:23] < 3'd6) begin
+          wake_source[buffer_slot[engine][slot][25:23]] = 1'b1;
+        end
+      end
+    end
+    for (int bank = 0; bank < BANK_COUNT; bank++) begin
+      if (link_done_valid[bank] && link_done_engine[3*bank +: 3] < 3'd6) begin
+        wake_source[link_done_engine[3*bank +: 3]] = 1'b1;
+      end
+      if (done_valid[bank] && done_engine[bank] < 3'd6) begin
+        wake_source[done_engine[bank]] = 1'b1;
+      end
+    end
+    wake_source = wake_source | near_link_valid | near_free_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wake_register <= '0;
+      wake_hold <= '0;
+    end else begin
+      wake_register <= wake_source;
+      wake_hold <= wake_register;
+    end
+  end
+
+  assign wake = wake_register | wake_hold;
+
+endmodule
