@@ -64,6 +64,16 @@ if {[llength [all_clocks]] == 0} {
   exit 1
 }
 
+# Count port delays from the registers' clock, as the constraints do once the tree is built
+foreach clock [all_clocks] {
+  set_clock_latency 1 $clock
+}
+
+# Aim inside the clock by the stage's setup margin
+set core_period [get_property [get_clocks clk] period]
+set margin $::env(SYNTH_SETUP_MARGIN)
+set_layout_estimate -figures [list aim [expr {1.0 - $margin / $core_period}]]
+
 synthesize -stages $out_dir/1_synth_stages
 write_hints $out_dir/1_synth_hints
 write_netlist $out_dir/1_synth.v
@@ -80,13 +90,16 @@ set cell_area 0.0
 set macro_area 0.0
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
-  if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+  set area [get_property $cell area]
+  if {$area eq "" || [get_property $cell is_macro] || [get_property $cell is_memory]} {
     dict incr counts macros
-    set macro_area [expr {$macro_area + [get_property $cell area]}]
+    if {$area ne ""} {
+      set macro_area [expr {$macro_area + $area}]
+    }
     continue
   }
   dict incr counts cells
-  set cell_area [expr {$cell_area + [get_property $cell area]}]
+  set cell_area [expr {$cell_area + $area}]
   if {[string match DFF* $master] || [string match SDF* $master]} {
     dict incr counts flops
   }
@@ -103,16 +116,18 @@ foreach cell [get_cells *] {
 }
 set cells [dict get $counts cells]
 set slvt_share [expr {$cells ? 100.0 * [dict get $counts SLVT] / $cells : 0.0}]
-set setup_slack [worst_slack -max]
-set setup_tns [total_negative_slack -max]
+set unbuffered_slack [worst_slack -max]
+set unbuffered_tns [total_negative_slack -max]
+
 
 # Write the stage report
 set report [open $report_dir/1_synth.txt w]
 puts $report "level $level"
 puts $report "stage synth"
 puts $report "corner SS"
-puts $report "worst_slack_ps $setup_slack"
-puts $report "tns_ps $setup_tns"
+puts $report "setup_margin_ps $margin"
+puts $report [format "unbuffered_slack_ps %.1f" $unbuffered_slack]
+puts $report [format "unbuffered_tns_ps %.1f" $unbuffered_tns]
 puts $report "cells $cells"
 puts $report "flops [dict get $counts flops]"
 puts $report "clock_gates [dict get $counts clock_gates]"
@@ -124,4 +139,4 @@ puts $report [format "slvt_percent %.1f" $slvt_share]
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
 close $report
-puts "synth: $level $cells cells, [dict get $counts flops] flops, [dict get $counts macros] macros, worst slack $setup_slack ps, SLVT [format %.1f $slvt_share]%"
+puts "synth: $level $cells cells, [dict get $counts flops] flops, [dict get $counts macros] macros, unbuffered slack [format %.1f $unbuffered_slack] ps, SLVT [format %.1f $slvt_share]%"

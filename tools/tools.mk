@@ -10,6 +10,9 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 # Run synthesis of level $(1) into folder $(2) with constraints $(3) and sources $(4)
 synth_command = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(TECH_TCL) $(3) $(4)
 
+# Read the worst slack against the clock from synthesis log $(1)
+synth_slack = tools/synth_slack.sh $(1)
+
 # Place and route, timing and views
 PNR = laypnr -no_init -no_splash -threads $(NUM_THREADS)
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
