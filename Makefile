@@ -1,6 +1,7 @@
 # Piapiac-ROB build
 
 SHELL = bash
+.DELETE_ON_ERROR:
 .SHELLFLAGS = -o pipefail -c
 .DEFAULT_GOAL = synth
 
@@ -42,13 +43,17 @@ include flow/flow.mk
 endif
 
 # Synthesis
+# Synthesis aims this far inside each clock (ps), for the wires, hold buffers and scan muxes that layout adds.
+SYNTH_SETUP_MARGIN = 45
+export SYNTH_SETUP_MARGIN
+
 SLICE_LIB ?= $(wildcard $(BUILD)/rob_slice/abstract/rob_slice_SS.lib)
 SLICE_LEF ?= $(wildcard $(BUILD)/rob_slice/abstract/rob_slice.lef)
 
-$(BUILD)/rob_slice/1_synth.stamp: $(RTL) constraints/rob_slice.sdc $(SYNTH_SCRIPT) $(TECH_MK) FORCE
+$(BUILD)/rob_slice/1_synth.stamp: $(RTL) constraints/rob_slice.sdc $(SYNTH_SCRIPT) tools/synth_slack.sh $(TECH_MK) Makefile FORCE
 	$(content_stamp)
 
-$(BUILD)/rob_top/1_synth.stamp: $(RTL) constraints/rob_top.sdc $(SYNTH_SCRIPT) $(TECH_MK) $(SLICE_LIB) $(SLICE_LEF) FORCE
+$(BUILD)/rob_top/1_synth.stamp: $(RTL) constraints/rob_top.sdc $(SYNTH_SCRIPT) tools/synth_slack.sh $(TECH_MK) Makefile $(SLICE_LIB) $(SLICE_LEF) FORCE
 	$(content_stamp)
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
@@ -56,6 +61,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	@echo "synth: $* from $(words $(RTL)) sources"
 	SLICE_LIB=$(if $(filter rob_top,$*),$(SLICE_LIB)) SLICE_LEF=$(if $(filter rob_top,$*),$(SLICE_LEF)) \
 	  $(call synth_command,$*,$(@D),constraints/$*.sdc,$(RTL)) 2>&1 | tee $(@D)/logs/1_synth.log
+	$(call synth_slack,$(@D)/logs/1_synth.log) >> $(@D)/reports/1_synth.txt
 	@cat $(@D)/reports/1_synth.txt
 
 .PHONY: synth
