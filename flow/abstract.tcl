@@ -1,0 +1,31 @@
+# Abstract views
+
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set_thread_count $::env(NUM_THREADS)
+set corner $::env(CORNER)
+source $::env(TECH_DIR)/tech.tcl
+source $::env(FLOW_DIR)/settings_$level.tcl
+
+# Read one corner only, so that each view gets its own corner's delays
+read_lef $tech_lef
+foreach lef [concat $cell_lef $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [concat $lib_files($corner) $macro_libs($corner)] {
+  read_liberty $lib
+}
+read_db $::env(ABSTRACT_SOURCE)
+
+# Read the constraints without drivers, which the model would count into every arc
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+# Write the views
+file mkdir $build/abstract
+write_timing_model -library_name ${level}_$corner -cell_name $level $build/abstract/${level}_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build/abstract/$level.lef
+}
+puts "abstract: $level $corner view from [file tail $::env(ABSTRACT_SOURCE)]"

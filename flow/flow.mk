@@ -1,0 +1,93 @@
+# Physical stages
+
+NUM_THREADS ?= 4
+BUILD ?= build
+TECH_DIR ?= $(BUILD)/tech
+OPENROAD ?= openroad
+PHYSICAL_LEVELS = rob_slice rob_top
+SLICE_VIEWS = $(BUILD)/rob_slice/abstract
+ABSTRACT_CORNERS = SS TT FF
+
+# Stage inputs beside the previous stage's stamp
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan.tcl $(TECH_DIR)/tech.tcl
+PDN_INPUTS = flow/pdn.tcl
+PLACE_INPUTS = flow/place.tcl flow/scan.tcl
+ABSTRACT_INPUTS = flow/abstract.tcl
+TOP_SLICE_VIEWS = $(BUILD)/rob_slice/abstract.stamp
+
+# Environment of every physical script
+stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BUILD_ROOT=$(BUILD) TECH_DIR=$(TECH_DIR) FLOW_DIR=flow \
+  NUM_THREADS=$(NUM_THREADS) SDC_FILE=constraints/$(1).sdc SIGNOFF_MODE=func
+
+# Key a stage by the content of its inputs, so that a stage reruns only when one of them changes
+# $(1) level, $(2) stage, $(3) input files
+define stage_key
+$(BUILD)/$(1)/$(2).key: $(3) FORCE
+	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	@{ echo "$(PNR_VERSION)"; sha256sum $(3) | sed 's| .*/| |'; } > $$@.new
+	@if cmp -s $$@.new $$@ && test -f $(BUILD)/$(1)/$(2).stamp; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Run a stage script and stamp it with its key
+# $(1) level, $(2) stage, $(3) script, $(4) extra environment
+define stage_run
+$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(2).key
+	@echo "flow: $(1) $(2)"
+	@rm -f $$@
+	@env $(call stage_env,$(1)) $(4) $(PNR) -exit $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/$(2).log; echo "flow: $(1) $(2) failed, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; }
+	@cat $(BUILD)/$(1)/reports/$(2).rpt
+	@cp $$< $$@
+endef
+
+define level_rules
+$(eval $(call stage_key,$(1),2_floorplan,$(BUILD)/$(1)/1_synth.v flow/settings_$(1).tcl $(FLOORPLAN_INPUTS) $(if $(filter rob_top,$(1)),$(TOP_SLICE_VIEWS))))
+$(eval $(call stage_run,$(1),2_floorplan,flow/floorplan.tcl))
+$(eval $(call stage_key,$(1),3_pdn,$(BUILD)/$(1)/2_floorplan.stamp flow/settings_$(1).tcl $(PDN_INPUTS)))
+$(eval $(call stage_run,$(1),3_pdn,flow/pdn.tcl))
+$(eval $(call stage_key,$(1),4_1_global_place,$(BUILD)/$(1)/3_pdn.stamp flow/settings_$(1).tcl constraints/$(1).sdc $(PLACE_INPUTS)))
+$(eval $(call stage_run,$(1),4_1_global_place,flow/place.tcl,PLACE_STEP=global))
+$(eval $(call stage_key,$(1),4_2_detail_place,$(BUILD)/$(1)/4_1_global_place.stamp flow/settings_$(1).tcl constraints/$(1).sdc $(PLACE_INPUTS)))
+$(eval $(call stage_run,$(1),4_2_detail_place,flow/place.tcl,PLACE_STEP=detail))
+
+$(1)-floorplan: $(BUILD)/$(1)/2_floorplan.stamp
+$(1)-pdn: $(BUILD)/$(1)/3_pdn.stamp
+$(1)-place: $(BUILD)/$(1)/4_2_detail_place.stamp
+
+# Draw the last placed layout
+$(1)-picture: $(BUILD)/$(1)/4_2_detail_place.stamp
+	@env $(call stage_env,$(1)) PICTURE_DEF=$(BUILD)/$(1)/4_2_detail_place.def QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
+	@echo "flow: $(BUILD)/$(1)/reports/layout.png"
+
+# Hold the placed layout to the floorplan and scan targets
+$(1)-check: $(BUILD)/$(1)/4_2_detail_place.stamp
+	@env $(call stage_env,$(1)) CHECK_DB=$(BUILD)/$(1)/4_2_detail_place.odb $(PNR) -exit scripts/check_floorplan.tcl
+
+.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-picture $(1)-check
+endef
+
+$(foreach level,$(PHYSICAL_LEVELS),$(eval $(call level_rules,$(level))))
+
+# Slice views for the top, one session a corner
+ABSTRACT_SOURCE ?= 4_2_detail_place
+$(eval $(call stage_key,rob_slice,abstract,$(BUILD)/rob_slice/$(ABSTRACT_SOURCE).stamp flow/settings_rob_slice.tcl constraints/rob_slice.sdc $(ABSTRACT_INPUTS)))
+$(BUILD)/rob_slice/abstract.stamp: $(BUILD)/rob_slice/abstract.key
+	@rm -f $@
+	@for corner in $(ABSTRACT_CORNERS); do \
+	  echo "flow: rob_slice abstract $$corner"; \
+	  env $(call stage_env,rob_slice) CORNER=$$corner SDC_NO_DRIVERS=1 \
+	    ABSTRACT_SOURCE=$(BUILD)/rob_slice/$(ABSTRACT_SOURCE).odb \
+	    $(PNR) -exit flow/abstract.tcl > $(BUILD)/rob_slice/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/rob_slice/logs/abstract_$$corner.log; exit 1; }; \
+	done
+	@cp $< $@
+
+rob_slice-abstract: $(BUILD)/rob_slice/abstract.stamp
+floorplan: $(foreach level,$(PHYSICAL_LEVELS),$(level)-floorplan)
+place: $(foreach level,$(PHYSICAL_LEVELS),$(level)-place)
+picture: $(foreach level,$(PHYSICAL_LEVELS),$(level)-picture)
+check-floorplan: $(foreach level,$(PHYSICAL_LEVELS),$(level)-check)
+
+.PHONY: rob_slice-abstract floorplan place picture check-floorplan

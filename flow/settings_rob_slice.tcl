@@ -1,0 +1,80 @@
+# Slice implementation settings
+
+# Views
+set macro_lefs $sram_lef
+foreach view_corner {SS TT FF} {
+  set macro_libs($view_corner) $sram_lib
+}
+
+# Floorplan
+set place_site asap7sc7p5t
+set die_width 190.08
+set utilization_target 62.0
+# Taps and the repair buffers of placement come on top of the synthesized area and the scan swap.
+set placement_growth 0.05
+set logic_band_min 42.0
+set channel_min 14.0
+set macro_halo 2.0
+set tap_distance 25.0
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# SRAM rows
+set bank_pattern {bank[^0-9]*([0-9]+)}
+set engine_sram_order {context bitmap staging}
+set engine_slot 5
+set sram_row_pitch 42.0
+
+# Pins
+set vertical_pin_layers {M3 M5}
+set horizontal_pin_layers {M4 M6}
+set middle_ports {clk}
+set clock_layer M5
+set pin_corner_margin 1.0
+set pin_plan {
+  {north 0 {$die_width} {
+    {cell_* write_credit*}
+    {engine_*}
+    {pool_* free_count*}
+    {link_* free_valid free_bank* free_entry*}
+    {request_*}
+    {clk rst_n scan_* slice_id* wake gate_override}
+    {stream_enable start_sequence* timeout_cycles* release_sequence* lane_waiting}
+    {event_*}
+    {descriptor_*}
+    {read_valid* read_bank* read_entry* bank_busy*}
+    {read_resp_*}
+  }}
+}
+
+# Power grid
+set rail_layers {M1 M2}
+set rail_width 0.018
+set straps {
+  {M5 0.12 0.072 5.4 0.300}
+  {M6 0.288 0.096 5.4 0.513}
+}
+set connects {
+  {M1 M2}
+  {M2 M5}
+  {M5 M6}
+}
+set macro_grids {
+  {sram {fakeram.*} 2.0 M4 M5}
+}
+
+# Routing
+set clock_bottom_layer M4
+
+# Scan
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chain_plan {clk {0 1 2 3}}
+set scan_band 10.0
+set sync_first_stage {*sync*stage1*}
+set scan_excluded {}
+
+# Placement
+# Setup slack that placement keeps in hand for the clock tree, hold buffers and routed wires (ps).
+set place_setup_margin 40
+set place_density 0.60
