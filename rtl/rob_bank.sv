@@ -56,11 +56,13 @@ module rob_bank (
   logic [7:0]             slot_entry [SLOTS];
   logic [STORED_BITS-1:0] slot_data [SLOTS];
 
-  // Link queue, oldest entry at position 0
-  logic [LINKS-1:0] link_queued;
-  logic [7:0]       link_queue_entry [LINKS];
-  logic [12:0]      link_queue_next [LINKS];
-  logic [2:0]       link_queue_engine [LINKS];
+  // Link queue, a ring in arrival order
+  logic [2:0]  link_count;
+  logic [1:0]  link_head;
+  logic [1:0]  link_tail;
+  logic [7:0]  link_queue_entry [LINKS];
+  logic [12:0] link_queue_next [LINKS];
+  logic [2:0]  link_queue_engine [LINKS];
 
   // Compare the read and the free with the incoming write
   logic read_hits_write;
@@ -172,8 +174,9 @@ module rob_bank (
     );
   end
 
-  // Return write credits, one a cycle, owing the rest
+  // Return write credits, one a cycle, owing the rest; the returns are counted a cycle late to shorten the read path
   logic [2:0] credit_returns;
+  logic [2:0] credit_returned;
   logic [2:0] credit_owed;
   logic [2:0] credit_total;
 
@@ -184,69 +187,54 @@ module rob_bank (
     end
   end
 
-  assign credit_total = credit_owed + credit_returns;
+  assign credit_total = credit_owed + credit_returned;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      credit_returned <= '0;
       credit_owed <= '0;
       write_credit <= 1'b0;
     end else begin
+      credit_returned <= credit_returns;
       credit_owed <= credit_total - {2'b00, credit_total != 3'd0};
       write_credit <= credit_total != 3'd0;
     end
   end
 
   // Schedule the next-handle SRAM: a read always wins, then the oldest link write
+  logic link_queued;
   logic link_from_queue;
   logic link_direct;
   logic link_push;
   logic link_write;
 
-  assign link_from_queue = !read_valid && link_queued[0];
-  assign link_direct = !read_valid && !link_queued[0] && link_valid;
+  assign link_queued = link_count != 3'd0;
+  assign link_from_queue = !read_valid && link_queued;
+  assign link_direct = !read_valid && !link_queued && link_valid;
   assign link_push = link_valid && !link_direct;
   assign link_write = link_from_queue || link_direct;
 
   logic [12:0] next_write;
   logic [31:0] next_read;
 
-  assign next_write = link_from_queue ? link_queue_next[0] : link_next;
+  assign next_write = link_from_queue ? link_queue_next[link_head] : link_next;
 
   rob_sram_256x32 u_next (
     .clk        (clk),
     .enable     (read_valid || link_write),
     .write      (!read_valid),
-    .address    (read_valid ? read_entry : (link_from_queue ? link_queue_entry[0] : link_entry)),
+    .address    (read_valid ? read_entry : (link_from_queue ? link_queue_entry[link_head] : link_entry)),
     .write_data ({19'd0, next_write}),
     .read_data  (next_read)
   );
 
-  // Shift the link queue on a write and append the incoming link
-  logic [LINKS-1:0] link_queued_next;
-  logic [1:0]       link_tail;
+  logic [2:0] link_count_next;
 
-  always_comb begin
-    link_queued_next = link_from_queue ? {1'b0, link_queued[LINKS-1:1]} : link_queued;
-    link_tail = 2'd0;
-    for (int k = LINKS - 1; k >= 0; k--) begin
-      if (!link_queued_next[k]) begin
-        link_tail = 2'(k);
-      end
-    end
-    if (link_push) begin
-      link_queued_next[link_tail] = 1'b1;
-    end
-  end
+  assign link_count_next = link_count + {2'd0, link_push} - {2'd0, link_from_queue};
 
+  // Keep every incoming link at the tail; only a push counts it
   always_ff @(posedge clk) begin
-    if (link_from_queue) begin
-      for (int k = 0; k < LINKS - 1; k++) begin
-        link_queue_entry[k] <= link_queue_entry[k + 1];
-        link_queue_next[k] <= link_queue_next[k + 1];
-        link_queue_engine[k] <= link_queue_engine[k + 1];
-      end
-    end
-    if (link_push) begin
+    if (link_valid) begin
       link_queue_entry[link_tail] <= link_entry;
       link_queue_next[link_tail] <= link_next;
       link_queue_engine[link_tail] <= link_engine;
@@ -255,11 +243,15 @@ module rob_bank (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      link_queued <= '0;
+      link_count <= '0;
+      link_head <= '0;
+      link_tail <= '0;
       link_done_valid <= 1'b0;
       link_credit <= 1'b0;
     end else begin
-      link_queued <= link_queued_next;
+      link_count <= link_count_next;
+      link_head <= link_head + {1'b0, link_from_queue};
+      link_tail <= link_tail + {1'b0, link_push};
       link_done_valid <= link_write;
       link_credit <= link_write;
     end
@@ -267,21 +259,23 @@ module rob_bank (
 
   always_ff @(posedge clk) begin
     if (link_write) begin
-      link_done_engine <= link_from_queue ? link_queue_engine[0] : link_engine;
+      link_done_engine <= link_from_queue ? link_queue_engine[link_head] : link_engine;
     end
   end
 
   // Find the newest link write to the read entry, the incoming one last
   logic        read_link_hit;
   logic [12:0] read_link_next;
+  logic [1:0]  link_position;
 
   always_comb begin
     read_link_hit = 1'b0;
     read_link_next = '0;
     for (int k = 0; k < LINKS; k++) begin
-      if (link_queued[k] && link_queue_entry[k] == read_entry) begin
+      link_position = link_head + 2'(k);
+      if (3'(k) < link_count && link_queue_entry[link_position] == read_entry) begin
         read_link_hit = 1'b1;
-        read_link_next = link_queue_next[k];
+        read_link_next = link_queue_next[link_position];
       end
     end
     if (link_valid && link_entry == read_entry) begin
@@ -410,24 +404,24 @@ module rob_bank (
     end
   end
 
-  // Report nearly full queues, three entries or more
+  // Report nearly full queues, three entries or more, from the registered state
   logic slots_nearly_full;
 
-  assign slots_nearly_full = (slot_valid_next[0] && slot_valid_next[1] && slot_valid_next[2])
-                             || (slot_valid_next[0] && slot_valid_next[1] && slot_valid_next[3])
-                             || (slot_valid_next[0] && slot_valid_next[2] && slot_valid_next[3])
-                             || (slot_valid_next[1] && slot_valid_next[2] && slot_valid_next[3]);
+  assign slots_nearly_full = (slot_valid[0] && slot_valid[1] && slot_valid[2])
+                             || (slot_valid[0] && slot_valid[1] && slot_valid[3])
+                             || (slot_valid[0] && slot_valid[2] && slot_valid[3])
+                             || (slot_valid[1] && slot_valid[2] && slot_valid[3]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_busy <= 1'b0;
     end else begin
-      bank_busy <= slots_nearly_full || link_queued_next[2];
+      bank_busy <= slots_nearly_full || link_count >= 3'd3;
     end
   end
 
-  assign active = (|slot_valid) || link_queued[0] || read2_valid || read_freed || free_freed
-                  || fill_pending != 4'd0 || credit_owed != 3'd0 || write_credit || link_done_valid
+  assign active = (|slot_valid) || link_queued || read2_valid || read_freed || free_freed
+                  || fill_pending != 4'd0 || credit_returned != 3'd0 || credit_owed != 3'd0 || write_credit || link_done_valid
                   || pool_fill_valid;
 
 endmodule

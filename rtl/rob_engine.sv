@@ -252,9 +252,15 @@ module rob_engine (
   logic [5:0]  count_new;
   logic [10:0] bytes_new;
 
+  // Add straight from the SRAM data and choose late, so that the sums run beside the cell checks
+  logic [5:0]  stored_count_next;
+  logic [10:0] stored_bytes_next;
+
+  assign stored_count_next = stored_count + 6'd1;
+  assign stored_bytes_next = stored_bytes + {5'd0, op_bytes};
   assign head_new = (accept && first) ? op_handle : head;
-  assign count_new = count + {5'd0, accept};
-  assign bytes_new = bytes + (accept ? {5'd0, op_bytes} : 11'd0);
+  assign count_new = accept ? (match ? stored_count_next : 6'd1) : count;
+  assign bytes_new = accept ? (match ? stored_bytes_next : {5'd0, op_bytes}) : bytes;
   assign context_write = accept || timeout_close;
   assign bitmap_write = context_write;
   assign bitmap_new = accept ? (bitmap | op_select) : bitmap;
@@ -336,15 +342,19 @@ module rob_engine (
     end
   end
 
-  // Return engine credits and report events
+  // Return engine credits and report events; count an opened segment a cycle later, off the loop path
+  logic opened;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      opened <= 1'b0;
       engine_credit <= 1'b0;
       event_duplicate <= 1'b0;
       event_window_drop <= 1'b0;
       event_malformed <= 1'b0;
       event_timeout <= 1'b0;
     end else begin
+      opened <= accept && first;
       engine_credit <= pop;
       event_duplicate <= duplicate;
       event_window_drop <= window_drop;
@@ -367,7 +377,7 @@ module rob_engine (
     .stage_valid       (stage_valid),
     .stage_index       (stage_index),
     .stage_data        ({link_issued, stage_descriptor}),
-    .segment_opened    (accept && first),
+    .segment_opened    (opened),
     .timeout_request   (timeout_request),
     .timeout_issued    (issue_timeout),
     .link_ack          (link_ack),
@@ -377,7 +387,7 @@ module rob_engine (
     .active            (release_active)
   );
 
-  assign active = held[0] || engine_valid || op_valid || stage_valid || request_valid || engine_credit
+  assign active = held[0] || engine_valid || op_valid || opened || stage_valid || request_valid || engine_credit
                   || event_duplicate || event_window_drop || event_malformed || event_timeout || release_active;
 
 endmodule

@@ -195,7 +195,11 @@ module rob_engine_release (
     end
   end
 
-  assign active = stage_valid || complete[release_sequence[7:0]] || release_read || queue_count != 2'd0 || descriptor_valid
-                  || timer_running || timeout_request || (stream_enable && !started);
+  // Keep the clock on a wider condition than the release and the timer use, to keep the root gate enable short
+  logic timer_armed;
+
+  assign timer_armed = started && timeout_cycles != 16'd0 && !timeout_busy && (open_segments != 9'd0 || lane_waiting);
+  assign active = stage_valid || (|complete) || release_read || queue_count != 2'd0 || descriptor_valid
+                  || timer_armed || timeout_request || (stream_enable && !started);
 
 endmodule
