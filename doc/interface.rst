@@ -34,6 +34,159 @@ Formats
 Both beats of a cell carry the same tag. A cell is in the window of its stream when
 ``(sequence - release_sequence) mod 4096 < 256``.
 
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``, ``rst_n``
+     - in
+     - core clock (0.909 ns) and core reset, active low, asserted asynchronously, released through a
+       synchronizer
+   * - ``fabric_clk``, ``fabric_rst_n``
+     - in
+     - fabric clock (2.0 ns, asynchronous to ``clk``) and fabric reset, treated alike
+   * - ``scan_en``, ``test_mode``, ``scan_in[29:0]``, ``scan_out[29:0]``
+     - in, out
+     - scan shift enable, test mode (reset synchronizers bypassed); chains 0 to 23 run through the slices
+       (slice s holds chains 4s to 4s+3), 24 to 28 through the top's core flops, 29 through its fabric flops.
+       Hold ``scan_en`` and ``test_mode`` low in operation.
+   * - ``ingress<s>_valid``, ``ingress<s>_ready``, ``ingress<s>_data[127:0]``, ``ingress<s>_tag[23:0]``
+     - in, out, in, in
+     - stream s (0 to 5): one beat is transferred in each cycle in which valid and ready are both high
+   * - ``read<r>_valid``, ``read<r>_ready``, ``read<r>_handle[12:0]``
+     - in, out, in
+     - read port r (0 to 2): one request in each cycle in which valid and ready are both high
+   * - ``read<r>_resp_valid``, ``read<r>_resp_data[255:0]``, ``read<r>_resp_tag[23:0]``,
+       ``read<r>_resp_next[12:0]``, ``read<r>_resp_status[1:0]``
+     - out
+     - one response for each accepted request, in request order; there is no flow control, so the host must
+       take a response in the cycle it is valid
+   * - ``descriptor<s>_valid``, ``descriptor<s>_ready``, ``descriptor<s>_data[63:0]``
+     - out, in, out
+     - released segments of stream s, one in each cycle in which valid and ready are both high
+   * - ``ahb_*``
+     - 
+     - AHB-Lite slave (see "Register map")
+
+Every ready output comes from a register. A valid output stays high, with its data unchanged, until the
+transfer takes place. Inputs are sampled only in the cycles stated; ``ingress<s>_data`` and ``_tag`` may change
+freely while valid is low.
+
+Ingress
+-------
+
+A source sends each cell as two beats with the same tag, the first beat holding data bits ``[127:0]``. It may
+interleave segments of its stream in any order, and cells of a segment in any order. The byte count of a cell is
+1 to 32, and the segment's byte count is the sum over its cells. A segment has at most 32 cells; the cell with
+``last`` set has the highest index of the segment, and the segment is complete when every index from 0 to that
+index has arrived once.
+
+``ingress<s>_ready`` is low while the core is in reset, while the stream is disabled, while the stream has
+reached its quota, while no bank has a free handle for it, and while the cell at the head of the lane is ahead
+of the window. A lane holds a cell ahead of the window until the window reaches it, so no cell ahead of it is
+lost. A cell behind the window is accepted and dropped, and counted in WINDOW_DROPS.
+
+The quota counts every cell that the stream holds, from acceptance until the cell is freed by a read or a drop.
+It resets to 736. Beyond it, 32 further cells are accepted only if they belong to the segment at the stream's
+release sequence, so that the oldest segment can always complete.
+
+A source must restart on a cell's first beat before its stream is enabled. If the two beats of a cell carry
+different tags, the lane discards the first one and pairs the second with the next beat.
+
+Cells of one segment are dropped, counted and freed in these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a cell behind the window
+     - dropped, WINDOW_DROPS
+   * - an index that the segment already holds
+     - dropped, DUPLICATES
+   * - an index above the segment's known last index
+     - dropped, DUPLICATES
+   * - a cell of a segment closed by a timeout or found malformed
+     - dropped, DUPLICATES
+   * - a cell with ``last`` set whose index is below an index already held, or a second cell with ``last``
+       set and another index
+     - the cell is linked and counted; the segment is released as malformed (status 2), MALFORMED
+
+Descriptors
+-----------
+
+Each stream releases its segments strictly in sequence, starting at its start sequence. A descriptor gives the
+head handle and the cell count of the segment; cells are linked in arrival order, so the host follows ``next``
+exactly count - 1 times from the head and places each cell by the index in its returned tag. The last cell's
+``next`` is undefined.
+
+If the segment at the release sequence stays incomplete for TIMEOUT core cycles, counted only while the stream
+has an unreleased cell or a cell waiting in its lane, it is released with status 1 and what has arrived; a
+segment with no cells gives count 0, byte count 0 and head 0. TIMEOUT = 0 disables the timeout; a stream whose
+quota then fills with incomplete segments stops until software acts.
+
+A descriptor is released only once every link write of its cells is in the next-handle memory, so a host that
+reads the head right after the descriptor always finds the links. ``descriptor<s>_ready`` may fall in any cycle
+without loss.
+
+Reads
+-----
+
+A read returns the cell stored under the handle and frees it in the same access. Status 0 is a clean cell,
+1 a cell whose single-bit error was corrected (in data or header), 2 an uncorrectable one (the data returned is
+as read), and 3 a handle that is not stored (free, pooled, already read or out of range), which changes nothing.
+The response data holds the 256 corrected data bits, the tag rebuilt from the header (byte count as stored plus
+one), and the next handle.
+
+Without contention, the response is valid 9 cycles after the cycle in which the request was accepted.
+Requests of one port are answered in order. The host should spread its three ports over different banks:
+two requests for one bank at the heads of two ports go one after the other, and so do requests to a bank
+whose queues are nearly full, so each such meeting costs a cycle of the port that waits.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - meeting
+     - outcome
+   * - a read and a cell write on one bank in one cycle
+     - the read takes the bank; the write waits in the bank's write queue and is not lost
+   * - a read of an entry whose cell write is still queued
+     - the read returns the queued cell and frees the entry; the write is cancelled
+   * - a read and a link write on one next-handle entry
+     - the read returns the new next handle if the link write entered the slice first, else the old one; a host
+       that reads only cells named by released descriptors always sees the new one
+   * - two ports with requests for one bank in one cycle
+     - they go one after the other in rotating priority; each port keeps its own order
+   * - a read of a free, pooled or already read handle
+     - status 3; nothing changes
+   * - a drop's free of a cell whose write is still queued
+     - the write is cancelled and the entry freed
+   * - two streams wanting the same bank or slice
+     - the order is free; each gets a distinct handle
+   * - an AHB write while traffic runs
+     - the new value takes effect in the core at some cycle after the write ends (STATUS bit 1 reads 0 once
+       it has); each configuration word changes as a whole
+   * - a core reset alone
+     - every core flop is cleared, every handle returns to free, every ready and valid output of the core
+       domain is low within 5 core cycles of ``rst_n`` falling and until the stream is enabled again; streams
+       come out disabled and load their start sequence at their first enable; configuration in the fabric
+       survives, but the stream enables read 0
+   * - a fabric reset alone
+     - the AHB slave and configuration return to their reset values, which are then copied to the core (so every
+       stream is disabled); the core keeps every held cell, context and release sequence, and a later enable
+       resumes at the engine's release sequence
+   * - the first cycle after a reset ends
+     - an ingress beat is refused (ready low until enabled); a read request is refused until ``read<r>_ready``
+       rises; an AHB access is served, ending in ERROR for a core register while the core domain is not yet up
+
 Register map
 ------------
 
@@ -248,7 +401,8 @@ credit counts below when its reset ends, and a credit output is a one-cycle puls
        cell ``request_handle`` (``request_free`` high); 4 credits
    * - link acknowledgement
      - ``link_ack``
-     - one pulse for each link write of this engine that has reached its next-handle SRAM
+     - one pulse for each link write of this engine that has reached its next-handle SRAM, in the order the
+       engine issued them
    * - descriptor
      - ``descriptor_valid``, ``descriptor_data``; ``descriptor_credit``
      - 8 credits, one for each entry of the east-edge descriptor FIFO
@@ -278,6 +432,9 @@ credit counts below when its reset ends, and a credit output is a one-cycle puls
      - ``stream_enable``, ``start_sequence``, ``timeout_cycles``, ``lane_waiting``; ``release_sequence``
      - configuration held stable by the top; ``lane_waiting`` says that the home lane holds a cell ahead of
        the window
+   * - status
+     - ``free_count``, ``event_duplicate``, ``event_window_drop``, ``event_malformed``, ``event_timeout``
+     - entries neither stored nor pooled; one-cycle event pulses for the counters
    * - clocking
      - ``wake``, ``gate_override``
      - the slice's root clock gate is open while either is high, while the slice has work, during reset
