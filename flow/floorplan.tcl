@@ -239,6 +239,27 @@ dict for {y_low members} $spans {
 }
 puts "floorplan: $blocked gaps under $gap_limit um blocked"
 
+# Move a pin position off the supply straps that the grid will lay on its layer
+proc clear_of_straps {along layer straps gap} {
+  foreach strap $straps {
+    lassign $strap strap_layer width spacing pitch offset
+    if {$strap_layer ne $layer} {
+      continue
+    }
+    set low [expr {$offset - $width / 2.0 - $gap}]
+    set high [expr {$offset + 1.5 * $width + $spacing + $gap}]
+    set phase [expr {$along - $pitch * floor(($along - $low) / $pitch)}]
+    if {$phase < $high} {
+      if {$phase - $low < $high - $phase} {
+        set along [expr {$along - ($phase - $low)}]
+      } else {
+        set along [expr {$along + ($high - $phase)}]
+      }
+    }
+  }
+  return $along
+}
+
 # Place pins by interface, in data-flow order along each edge
 set ports {}
 foreach bterm [$block getBTerms] {
@@ -293,6 +314,7 @@ foreach edge_plan $pin_plan {
     if {$port in $middle} {
       set layer $clock_layer
     }
+    set along [clear_of_straps $along $layer $straps $strap_clearance]
     switch $edge {
       north { set location [list $along [ord::dbu_to_microns [$die yMax]]] }
       south { set location [list $along 0] }

@@ -61,7 +61,7 @@ switch $step {
 
     # Stitch scan chains by location
     set chains [scan_stitch_chains $block $scan_chain_plan $scan_in_port $scan_out_port \
-      $scan_band $sync_first_stage $scan_excluded]
+      $scan_band $scan_order $sync_first_stage $scan_excluded]
     set report [open $build/reports/scan_chains.rpt w]
     foreach chain $chains {
       puts $report [join $chain "  "]

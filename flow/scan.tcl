@@ -108,11 +108,14 @@ proc clock_source {block iterm} {
   return ""
 }
 
-# Order flops along a serpentine of horizontal bands
-proc serpentine {flops band} {
+# Order flops along a serpentine of bands, horizontal (rows) or vertical (columns)
+proc serpentine {flops band direction} {
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
+    if {$direction eq "columns"} {
+      lassign [list $y $x] x y
+    }
     set row [expr {int($y / $band)}]
     set along [expr {$row % 2 ? -$x : $x}]
     lappend keyed [list $row $along $inst]
@@ -125,7 +128,7 @@ proc serpentine {flops band} {
 }
 
 # Stitch the scan flops of each clock into its chains by location
-proc scan_stitch_chains {block chain_plan in_port out_port band sync_first_stage excluded} {
+proc scan_stitch_chains {block chain_plan in_port out_port band direction sync_first_stage excluded} {
   set domains [dict create]
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -151,7 +154,7 @@ proc scan_stitch_chains {block chain_plan in_port out_port band sync_first_stage
     if {![dict exists $domains $clock]} {
       error "scan: no scan flop on $clock"
     }
-    set ordered [serpentine [dict get $domains $clock] [ord::microns_to_dbu $band]]
+    set ordered [serpentine [dict get $domains $clock] [ord::microns_to_dbu $band] $direction]
     set total [llength $ordered]
     set count [llength $chains]
     set first 0

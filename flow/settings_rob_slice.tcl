@@ -30,6 +30,8 @@ set horizontal_pin_layers {M4 M6}
 set middle_ports {clk}
 set clock_layer M5
 set pin_corner_margin 1.0
+# Pins keep this far from the supply straps of their layer (um).
+set strap_clearance 0.13
 set pin_plan {
   {north 0 {$die_width} {
     {cell_* write_credit*}
@@ -71,6 +73,8 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chain_plan {clk {0 1 2 3}}
 set scan_band 10.0
+# Chains run in rows, along the logic band.
+set scan_order rows
 set sync_first_stage {*sync*stage1*}
 set scan_excluded {}
 

@@ -134,6 +134,42 @@ foreach bterm [$block getBTerms] {
 verdict pin_sides [expr {[llength $misplaced] == 0 && $unplanned == 0}] \
   "[llength $misplaced] pins off their edge or layer [lrange $misplaced 0 4], $unplanned in no group"
 
+# Check signal pins keep clear of supply wires on their layer
+set spacing [ord::microns_to_dbu 0.04]
+set strap_boxes [dict create]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        dict lappend strap_boxes [[$wire getTechLayer] getName] [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+}
+set touching {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {![dict exists $strap_boxes $layer]} {
+        continue
+      }
+      foreach strap [dict get $strap_boxes $layer] {
+        lassign $strap x_low y_low x_high y_high
+        if {[$box xMax] + $spacing > $x_low && [$box xMin] - $spacing < $x_high &&
+            [$box yMax] + $spacing > $y_low && [$box yMin] - $spacing < $y_high} {
+          lappend touching [$bterm getName]
+          break
+        }
+      }
+    }
+  }
+}
+verdict pin_clearance [expr {[llength $touching] == 0}] "[llength $touching] signal pins within 0.04 um of a supply wire [lrange $touching 0 4]"
+
 # Check that the clock pin stands at the middle of its stretch
 foreach port $middle_ports {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
