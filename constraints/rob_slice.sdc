@@ -33,10 +33,12 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # Scan mode
-# Functional mode holds the scan enable off and shift mode holds it on.
-if {$mode eq "func"} {
+# Functional mode holds the scan enable off and shift mode holds it on. The flow sets SCAN_ENABLE_FREE to leave
+# the scan enable free in functional mode, so that repair also sees the shift paths.
+set scan_enable_free [expr {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)}]
+if {$mode eq "func" && !$scan_enable_free} {
   set_case_analysis 0 [get_ports scan_en]
-} else {
+} elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 

@@ -33,9 +33,13 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Scan and test mode
-# Functional mode holds the scan enable and the reset bypass off; shift mode holds both on.
+# Functional mode holds the scan enable and the reset bypass off, and shift mode holds both on. The flow sets
+# SCAN_ENABLE_FREE to leave the scan enable free in functional mode, so that repair also sees the shift paths.
+set scan_enable_free [expr {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)}]
 if {$mode eq "func"} {
-  set_case_analysis 0 [get_ports scan_en]
+  if {!$scan_enable_free} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
   set_case_analysis 0 [get_ports test_mode]
 } else {
   set_case_analysis 1 [get_ports scan_en]
@@ -68,6 +72,9 @@ set core_scan_outputs {}
 for {set chain 0} {$chain < 29} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+if {$scan_enable_free} {
+  lappend core_scan_inputs [get_ports scan_en]
 }
 set fabric_scan_input [get_ports {scan_in[29]}]
 set fabric_scan_output [get_ports {scan_out[29]}]
