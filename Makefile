@@ -101,6 +101,8 @@ signoff-early: synth
 # Flow as run on every landing
 .PHONY: ci-flow
 ci-flow: synth place
+	$(MAKE) check-floorplan
+	python3 scripts/check_slvt $(foreach level,$(LEVELS),$(level)=$(call early_input,$(level)))
 	$(MAKE) signoff-early
 
 .PHONY: clean
