@@ -59,8 +59,8 @@ check-stage-slack:
 	scripts/check_stage_slack --build $(BUILD) --flow flow --final $(ROUTED).rpt $(LEVELS)
 
 check-stage-slack-bad:
-	$(call expect_fail,scripts/check_stage_slack --build tests/cases/check_stage_slack/build \
-	  --flow tests/cases/check_stage_slack/flow rob_case,check-stage-slack-bad)
+	$(call expect_fail,scripts/check_stage_slack --build tests/cases/check_stage_slack/levels \
+	  --flow tests/cases/check_stage_slack rob_case,check-stage-slack-bad)
 
 # Shift through every scan chain, the top with its slices' netlists
 check-scan-shift: check-scan-shift-rob_slice check-scan-shift-rob_top
