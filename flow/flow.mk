@@ -7,6 +7,10 @@ OPENROAD ?= openroad
 PHYSICAL_LEVELS = rob_slice rob_top
 SLICE_VIEWS = $(BUILD)/rob_slice/abstract
 ABSTRACT_CORNERS = SS TT FF
+# Placement holds the scan enable off in the functional constraints. The scan inputs of the flops are timed
+# either way, and a free enable would time the top's tree of 23,000 loads from the north edge at the core clock.
+# Stages that repair hold set it to 1.
+SCAN_ENABLE_FREE ?= 0
 
 # Stage inputs beside the previous stage's stamp
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan.tcl $(TECH_DIR)/tech.tcl
@@ -17,14 +21,14 @@ TOP_SLICE_VIEWS = $(BUILD)/rob_slice/abstract.stamp
 
 # Environment of every physical script
 stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BUILD_ROOT=$(BUILD) TECH_DIR=$(TECH_DIR) FLOW_DIR=flow \
-  NUM_THREADS=$(NUM_THREADS) SDC_FILE=constraints/$(1).sdc SIGNOFF_MODE=func
+  NUM_THREADS=$(NUM_THREADS) SDC_FILE=constraints/$(1).sdc SIGNOFF_MODE=func SCAN_ENABLE_FREE=$(SCAN_ENABLE_FREE)
 
 # Key a stage by the content of its inputs, so that a stage reruns only when one of them changes
 # $(1) level, $(2) stage, $(3) input files
 define stage_key
 $(BUILD)/$(1)/$(2).key: $(3) FORCE
 	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
-	@{ echo "$(PNR_VERSION)"; sha256sum $(3) | sed 's| .*/| |'; } > $$@.new
+	@{ echo "$(PNR_VERSION) SCAN_ENABLE_FREE=$(SCAN_ENABLE_FREE)"; sha256sum $(3) | sed 's| .*/| |'; } > $$@.new
 	@if cmp -s $$@.new $$@ && test -f $(BUILD)/$(1)/$(2).stamp; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -77,7 +81,7 @@ $(BUILD)/rob_slice/abstract.stamp: $(BUILD)/rob_slice/abstract.key
 	@rm -f $@
 	@for corner in $(ABSTRACT_CORNERS); do \
 	  echo "flow: rob_slice abstract $$corner"; \
-	  env $(call stage_env,rob_slice) CORNER=$$corner SDC_NO_DRIVERS=1 \
+	  env $(call stage_env,rob_slice) CORNER=$$corner SDC_NO_DRIVERS=1 SCAN_ENABLE_FREE=0 \
 	    ABSTRACT_SOURCE=$(BUILD)/rob_slice/$(ABSTRACT_SOURCE).odb \
 	    $(PNR) -exit flow/abstract.tcl > $(BUILD)/rob_slice/logs/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD)/rob_slice/logs/abstract_$$corner.log; exit 1; }; \

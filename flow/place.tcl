@@ -111,7 +111,7 @@ switch $step {
 
     # Report worst paths
     estimate_parasitics -placement
-    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
       -fields {slew cap fanout} -digits 1 > $build/reports/4_2_paths.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/4_2_electrical.rpt
     write_summary $build/reports/4_2_detail_place.rpt detail_place [list "global route overflow markers $overflow"]

@@ -82,3 +82,6 @@ set scan_excluded {}
 # Setup slack that placement keeps in hand for the clock tree, hold buffers and routed wires (ps).
 set place_setup_margin 40
 set place_density 0.60
+
+# Picture
+set picture_density 0

@@ -1,0 +1,92 @@
+# Top implementation settings
+
+# Views
+set slice_views $::env(BUILD_ROOT)/rob_slice/abstract
+set macro_lefs [list $slice_views/rob_slice.lef]
+foreach view_corner {SS TT FF} {
+  set macro_libs($view_corner) [list $slice_views/rob_slice_$view_corner.lib]
+}
+
+# Floorplan
+# Band and channel widths are multiples of 1.728 um, on the M3, M5, M7 and site grids at once, so that
+# the slices' pins land on the top's tracks.
+set place_site asap7sc7p5t
+set slice_master rob_slice
+set west_band 25.92
+set east_band 25.92
+set slice_channel 10.368
+set spine_height 90.0
+set channel_min 14.0
+set macro_halo 2.0
+set tap_distance 25.0
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# Pins
+set vertical_pin_layers {M7}
+set horizontal_pin_layers {M4 M6}
+set middle_ports {clk}
+set clock_layer M7
+set pin_corner_margin 1.0
+# Pins keep this far from the supply straps of their layer (um).
+set strap_clearance 0.13
+set pin_plan {
+  {west 0 {$die_height} {
+    {ingress0_*} {ingress1_*} {ingress2_*} {ingress3_*} {ingress4_*} {ingress5_*}
+  }}
+  {east 0 {$die_height} {
+    {descriptor0_*} {descriptor1_*} {descriptor2_*}
+    {read0_*} {read1_*} {read2_*}
+    {descriptor3_*} {descriptor4_*} {descriptor5_*}
+  }}
+  {north {$column_left(1)} {$column_left(1) + $slice_width} {
+    {fabric_clk fabric_rst_n ahb_*}
+    {clk rst_n}
+    {scan_en test_mode scan_in* scan_out*}
+  }}
+}
+
+# Power grid
+# M7 straps cross the slices north and south and take about a tenth of the M7 tracks. M8 and M9 carry
+# power only. The M6 to M7 and M8 to M9 cut pitches keep the stacked vias within the via spacing rules.
+set rail_layers {M1 M2}
+set rail_width 0.018
+set straps {
+  {M5 0.12 0.072 5.4 0.300}
+  {M6 0.288 0.096 5.4 0.513}
+  {M7 0.544 0.096 10.8 2.0}
+  {M8 1.6 1.0 21.6 4.0}
+  {M9 1.6 1.0 21.6 4.0}
+}
+set connects {
+  {M1 M2}
+  {M2 M5}
+  {M5 M6}
+  {M6 M7 0.078}
+  {M7 M8}
+  {M8 M9 0.114}
+}
+set macro_grids {
+  {slice {rob_slice} 0.0 M6 M7 0.078}
+}
+
+# Routing
+set clock_bottom_layer M4
+
+# Scan
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chain_plan {clk {24 25 26 27 28} fabric_clk {29}}
+set scan_band 10.0
+# Chains run in columns, because rows beside the slices hold flops only in the two bands, 590 um apart.
+set scan_order columns
+set sync_first_stage {*sync*stage1*}
+set scan_excluded {}
+
+# Placement
+# Setup slack that placement keeps in hand for the clock tree, hold buffers and routed wires (ps).
+set place_setup_margin 40
+set place_density 0.60
+
+# Picture
+set picture_density 1
