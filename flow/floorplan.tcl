@@ -192,7 +192,7 @@ switch $level {
 
     # Size the die from the bands, columns, channels and spine
     set die_width [snap_up [expr {$west_band + $columns * $slice_width + ($columns - 1) * $slice_channel + $east_band}] $site_width]
-    set die_height [snap_up [expr {2 * $slice_height + $spine_height}] $row_height]
+    set die_height [snap_up [expr {2 * $slice_height + $spine_height + $north_strip}] $row_height]
     puts "floorplan: $columns columns of [format %.2f $slice_width] x [format %.2f $slice_height] um slices, die $die_width x $die_height um"
 
     initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
@@ -207,7 +207,7 @@ switch $level {
       if {$index < $columns} {
         place_macro -macro_name $name -location [list $column_left($column) 0] -orientation R0
       } else {
-        place_macro -macro_name $name -location [list $column_left($column) [expr {$die_height - $slice_height}]] -orientation MX
+        place_macro -macro_name $name -location [list $column_left($column) [expr {$die_height - $north_strip - $slice_height}]] -orientation MX
       }
       incr index
     }

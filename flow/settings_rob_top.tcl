@@ -16,6 +16,9 @@ set west_band 25.92
 set east_band 25.92
 set slice_channel 10.368
 set spine_height 90.0
+# The north pins stand over the middle column, where the slice leaves the top only M7, which runs north and
+# south. A strip above the top row gives their wires room to step sideways onto a free track.
+set north_strip 2.16
 set channel_min 14.0
 set macro_halo 2.0
 set tap_distance 25.0
