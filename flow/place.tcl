@@ -109,11 +109,56 @@ switch $step {
       close $congestion
     }
 
+    # Count the nets that cross each channel between slice columns, which the spine must carry
+    set spine_lines {}
+    if {[info exists spine_tracks_per_um]} {
+      set lefts {}
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+          lappend lefts [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+        }
+      }
+      set lefts [lsort -unique -integer -index 0 $lefts]
+      for {set index 1} {$index < [llength $lefts]} {incr index} {
+        set cut [expr {([lindex $lefts $index-1 1] + [lindex $lefts $index 0]) / 2}]
+        set crossing 0
+        foreach net [$block getNets] {
+          if {[$net getSigType] ne "SIGNAL"} {
+            continue
+          }
+          set low ""
+          set high ""
+          set places {}
+          foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x
+            if {!$found} {
+              set x [lindex [[$iterm getInst] getLocation] 0]
+            }
+            lappend places $x
+          }
+          foreach bterm [$net getBTerms] {
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            lappend places [$box xMin]
+          }
+          foreach x $places {
+            if {$low eq "" || $x < $low} { set low $x }
+            if {$high eq "" || $x > $high} { set high $x }
+          }
+          if {$low ne "" && $low < $cut && $high > $cut} {
+            incr crossing
+          }
+        }
+        set needed [expr {$crossing / ($spine_track_use * $spine_tracks_per_um)}]
+        lappend spine_lines [format "spine at x = %.1f um: %d nets cross, %.0f um of spine at %.0f%% of the tracks" \
+          [ord::dbu_to_microns $cut] $crossing $needed [expr {100 * $spine_track_use}]]
+      }
+    }
+
     # Report worst paths
     estimate_parasitics -placement
     report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
       -fields {slew cap fanout} -digits 1 > $build/reports/4_2_paths.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/4_2_electrical.rpt
-    write_summary $build/reports/4_2_detail_place.rpt detail_place [list "global route overflow markers $overflow"]
+    write_summary $build/reports/4_2_detail_place.rpt detail_place [concat [list "global route overflow markers $overflow"] $spine_lines]
   }
 }

@@ -19,6 +19,10 @@ set spine_height 90.0
 # The north pins stand over the middle column, where the slice leaves the top only M7, which runs north and
 # south. A strip above the top row gives their wires room to step sideways onto a free track.
 set north_strip 2.16
+# East-west wires of the spine run on M2, counted at half its 25.9 tracks a micrometre because the spine's
+# cells take much of it, M4 (20.8) and M6 (15.6), at 70% use.
+set spine_tracks_per_um 49.4
+set spine_track_use 0.70
 set channel_min 14.0
 set macro_halo 2.0
 set tap_distance 25.0
