@@ -1,9 +1,9 @@
 // Reorder buffer top-level testbench
 module rob_tb;
-  import rob_tb_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import rob_tb_pkg::*;
 
   // Run options
   string test_name = "workload";
@@ -314,6 +314,8 @@ module rob_tb;
   int reads_done = 0;
   int slices_seen [STREAMS];
   int stale_checks = 0;
+  int same_bank_cycles = 0;
+  int three_port_cycles = 0;
   bit reread = 0;
   int descriptors_seen = 0;
   int descriptor_mode [STREAMS];
@@ -345,6 +347,7 @@ module rob_tb;
     request.segment = segment;
     request.position = position;
     request.expect_not_stored = 0;
+    request.either = 0;
     request.accept_cycle = 0;
     ready_pool.push_back(request);
   endfunction
@@ -355,6 +358,7 @@ module rob_tb;
     request.segment = -1;
     request.position = 0;
     request.expect_not_stored = 1;
+    request.either = 0;
     request.accept_cycle = 0;
     ready_pool.push_back(request);
   endfunction
@@ -456,8 +460,8 @@ module rob_tb;
     request = port.outstanding.pop_front();
     status = resp_status[r];
     where = $sformatf("port %0d read of 0x%04h", r, request.handle);
-    if ($isunknown(resp_status[r]) || $isunknown(resp_tag[r]) || $isunknown(resp_next[r]))
-      fail($sformatf("%s returned unknown status, tag or next", where));
+    if ($isunknown(resp_status[r]))
+      fail($sformatf("%s returned an unknown status", where));
     if (cycle - request.accept_cycle > latency_max)
       latency_max = cycle - request.accept_cycle;
     latency_sum += cycle - request.accept_cycle;
@@ -467,6 +471,17 @@ module rob_tb;
       if (status != READ_NOT_STORED)
         fail($sformatf("%s of an entry not stored returned status %0d", where, status));
       return;
+    end
+    // Of two reads of one handle, exactly one finds the cell
+    if (request.either) begin
+      if (status == READ_NOT_STORED) begin
+        stale_checks++;
+        return;
+      end
+      if (!segment_by_id.exists(request.segment)) begin
+        fail($sformatf("%s returned a cell that another port already read", where));
+        return;
+      end
     end
     live_handle.delete(request.handle);
     reads_done++;
@@ -480,6 +495,8 @@ module rob_tb;
     slices_seen[segment.stream] |= 1 << (request.handle >> 10);
     cells_read[segment.stream]++;
     index = segment.linked_order[request.position];
+    if ($isunknown(resp_tag[r]) || (request.position + 1 < segment.count && $isunknown(resp_next[r])))
+      fail($sformatf("%s returned an unknown tag or next", where));
     where = $sformatf("%s (stream %0d sequence %0d position %0d)", where, segment.stream,
                       segment.sequence_number, request.position);
     if (status != segment.ecc_status[index])
@@ -678,6 +695,15 @@ module rob_tb;
       read_valid[r] = port_has[r];
       read_handle[r] = port_has[r] ? 13'(port_current[r].handle) : 13'h0;
     end
+
+    // Count cycles with two or three ports asking for one bank
+    if (port_has[0] && port_has[1] && bank_of(port_current[0].handle) == bank_of(port_current[1].handle)
+        || port_has[1] && port_has[2] && bank_of(port_current[1].handle) == bank_of(port_current[2].handle)
+        || port_has[0] && port_has[2] && bank_of(port_current[0].handle) == bank_of(port_current[2].handle))
+      same_bank_cycles++;
+    if (port_has[0] && port_has[1] && port_has[2] && bank_of(port_current[0].handle) == bank_of(port_current[1].handle)
+        && bank_of(port_current[1].handle) == bank_of(port_current[2].handle))
+      three_port_cycles++;
   endfunction
 
   function automatic void sample_outputs();
@@ -1128,7 +1154,10 @@ module rob_tb;
     // Two and three ports on one bank
     clash_percent = 50;
     wait_cycles(2500);
-    $display("cycle %0d: %0d cells read with ports clashing on banks", cycle, reads_done);
+    $display("cycle %0d: %0d cells read, %0d cycles with ports on one bank, %0d with all three", cycle, reads_done,
+             same_bank_cycles, three_port_cycles);
+    if (same_bank_cycles == 0 || three_port_cycles == 0)
+      fail("the ports never met on one bank");
 
     // Burst of releases with descriptor ready stalled, then at random
     for (int s = 0; s < STREAMS; s++)
@@ -1360,12 +1389,12 @@ module rob_tb;
     snapshot();
     reg_expect(REG_FREE_HANDLES, 0, 32'hFFFFFFFF, "FREE_HANDLES of a full buffer");
 
-    // A lane may hold one taken cell that found no handle
+    // A lane may hold the cells it took while the last handles went, at most two
     held_total = 0;
     for (int s = 0; s < 3; s++) begin
       reg_read(stream_register(s, REG_HELD), value);
       held_total += value;
-      if (value > accepted_cells[s] || value + 1 < accepted_cells[s])
+      if (value > accepted_cells[s] || value + 2 < accepted_cells[s])
         fail($sformatf("HELD of stream %0d reads %0d with %0d cells accepted", s, value, accepted_cells[s]));
     end
     if (held_total != HANDLES)
@@ -1374,8 +1403,8 @@ module rob_tb;
     // Another stream finds no handle
     void'(queue_segment(5, generator_next[5]++, 2, 2));
     wait_cycles(200);
-    if (accepted_cells[5] != 0)
-      fail("stream 5 was accepted into a full buffer");
+    if (accepted_beats[5] != 0)
+      fail($sformatf("stream 5 took %0d beats with no free handle in any bank", accepted_beats[5]));
 
     // Read everything back; every held count returns to zero
     host_reading = 1;
@@ -1763,13 +1792,103 @@ module rob_tb;
     finish_run();
   endtask
 
+  // Issue one handle on two ports in the same cycle
+  task automatic double_read(read_t request);
+    while (port_has[0] || port_has[1])
+      wait_cycles(1);
+    request.either = 1;
+    port_current[0] = request;
+    port_current[1] = request;
+    port_has[0] = 1;
+    port_has[1] = 1;
+    wait_cycles(1);
+  endtask
+
   // Directed cases from the protocol models
   task automatic test_protocol();
     int start [STREAMS];
+    int base;
+    int missing;
+    read_t request;
+    segment_c segment;
     watchdog_cycles = 16000;
     power_on_reset();
     random_starts(start);
+    start[3] = 4090;
     enable_all(start);
+
+    // Cells steered out of a full home slice, read as soon as each descriptor arrives
+    reg_write(stream_register(0, REG_QUOTA), 1200);
+    wait_config();
+    host_reading = 0;
+    start_generator(0, 2, 32);
+    generator_min_cells[0] = 32;
+    wait_cycles(1700);
+    generator_stop[0] = 1;
+    wait_lane_empty(0, 400);
+    for (int q = 0; q < 12; q++)
+      void'(queue_segment(1, generator_next[1]++, 1 + q % 3, 5 + q));
+    wait_lane_empty(1, 400);
+    host_reading = 1;
+    drain(6000);
+    reg_write(stream_register(0, REG_QUOTA), QUOTA_RESET);
+    $display("cycle %0d: steered cells read right after their descriptors, stream 0 in slices 0x%02h", cycle,
+             slices_seen[0]);
+    if ((slices_seen[0] & 6'h3E) == 0)
+      fail("no cell of stream 0 left its home slice");
+
+    // Sequence wrap and context reuse one window apart
+    for (int q = 0; q < 300; q++)
+      void'(queue_segment(3, generator_next[3]++, 1 + q % 2, 1 + q % 32));
+    wait_lane_empty(3, 2000);
+
+    // A duplicate of a complete segment whose descriptor is held back
+    descriptor_mode[2] = 1;
+    base = generator_next[2];
+    void'(queue_segment(2, base, 3, 7));
+    generator_next[2] = base + 1;
+    wait_lane_empty(2, 200);
+    wait_cycles(40);
+    queue_cell(2, base, 1, 0, 32, 3);
+    wait_lane_empty(2, 200);
+    wait_cycles(40);
+    descriptor_mode[2] = 0;
+    drain(2000);
+
+    // A cell ahead of the window reaches the engine once a timeout moves the window
+    reg_write(REG_TIMEOUT, 100);
+    wait_config();
+    base = generator_next[4];
+    missing = base;
+    segment = new_segment(4, missing, 2, 2);
+    segment.timeout_allowed = 1;
+    for (int q = 1; q < 256; q++)
+      void'(queue_segment(4, base + q, 1, 3));
+    void'(queue_segment(4, base + 256, 1, 4));
+    generator_next[4] = base + 257;
+    wait_lane_empty(4, 3000);
+    drain(3000);
+    if (released_by_status[4][STATUS_TIMEOUT] != 1)
+      fail($sformatf("stream 4 released %0d segments by timeout, expected 1", released_by_status[4][STATUS_TIMEOUT]));
+    reg_write(REG_TIMEOUT, TIMEOUT_RESET);
+    wait_config();
+
+    // One handle read on two ports in one cycle
+    host_reading = 0;
+    for (int q = 0; q < 4; q++)
+      void'(queue_segment(5, generator_next[5]++, 1, 9 + q));
+    wait_lane_empty(5, 200);
+    wait_cycles(60);
+    while (ready_pool.size() > 0) begin
+      request = ready_pool.pop_front();
+      double_read(request);
+      wait_cycles(20);
+    end
+    host_reading = 1;
+    drain(2000);
+    $display("cycle %0d: %0d reads found their entry already read", cycle, stale_checks);
+    if (stale_checks != 4)
+      fail($sformatf("%0d of 4 second reads of one handle returned status 3", stale_checks));
     check_counters(1);
     finish_run();
   endtask

@@ -162,6 +162,7 @@ package rob_tb_pkg;
     int segment;
     int position;
     bit expect_not_stored;
+    bit either;
     int accept_cycle;
   } read_t;
 
