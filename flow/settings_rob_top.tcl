@@ -53,16 +53,19 @@ set pin_plan {
 }
 
 # Power grid
-# M7 straps cross the slices north and south and take about a tenth of the M7 tracks. M8 and M9 carry
-# power only. The M6 to M7 and M8 to M9 cut pitches keep the stacked vias within the via spacing rules.
+# M7 straps cross the slices north and south and take a fifth of the M7 tracks. M8 and M9 carry power only.
+# M5 straps in the spine and bands are twice as dense as in a slice, and M6 keeps the slice's pitch to
+# leave the spine its east-west tracks. With 60 mW a slice, the top's cells at an activity of 0.2 and every
+# M9 strap a source, the drop came to 1.5% (2.4% with M5, M7, M8 and M9 at twice these pitches).
+# The M6 to M7 and M8 to M9 cut pitches keep the stacked vias within the via spacing rules.
 set rail_layers {M1 M2}
 set rail_width 0.018
 set straps {
-  {M5 0.12 0.072 5.4 0.300}
+  {M5 0.12 0.072 2.7 0.300}
   {M6 0.288 0.096 5.4 0.513}
-  {M7 0.544 0.096 10.8 2.0}
-  {M8 1.6 1.0 21.6 4.0}
-  {M9 1.6 1.0 21.6 4.0}
+  {M7 0.544 0.096 5.4 2.0}
+  {M8 1.6 1.0 10.8 4.0}
+  {M9 1.6 1.0 10.8 4.0}
 }
 set connects {
   {M1 M2}
