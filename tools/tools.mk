@@ -28,7 +28,7 @@ sim_command = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4)
 EQUIV = eqcheck
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
 
-# Prove a job file $(1)
-equiv_command = $(EQUIV) --config $(1)
+# Prove netlist $(2) of level $(1) equal to sources $(5), with hints $(3), working in folder $(4)
+equiv_command = tools/equiv.sh $(1) $(2) $(3) $(4) $(TECH_MK) $(5)
 
 TOOL_VERSIONS = $(SYNTH_VERSION) / $(PNR_VERSION) / $(SIM_VERSION) / $(EQUIV_VERSION)
