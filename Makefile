@@ -67,6 +67,14 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 .PHONY: synth
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 
+# Equivalence of the synthesized netlists with the RTL
+$(BUILD)/%/1_synth.equiv: $(BUILD)/%/1_synth.v tools/equiv.sh
+	$(call equiv_command,$*,$<,$(BUILD)/$*/1_synth_hints,$(BUILD)/$*/equiv_synth,$(RTL))
+	touch $@
+
+.PHONY: equiv-synth
+equiv-synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.equiv)
+
 # Layout stages, whose rules come with the physical stages
 .PHONY: floorplan place
 ifeq ($(wildcard flow/flow.mk),)
