@@ -9,13 +9,16 @@ module rob_allocator #(
   // Lanes
   input  logic [5:0]            lane_request,
   output logic [5:0]            lane_grant,
-  output logic [5:0]            quota_ok,
-  output logic [5:0]            reserve_ok,
   input  logic [6*13-1:0]       quota,
+  output logic [6*14-1:0]       quota_room,
+  output logic [6*14-1:0]       reserve_room,
+  input  logic [5:0]            token_want,
+  output logic [5:0]            token_issue,
+  input  logic [6*3-1:0]        tokens,
 
   // Crossbar selection, one a slice output, and the target of every lane
   output logic [5:0]            out_valid,
-  output logic [6*3-1:0]        out_source,
+  output logic [6*6-1:0]        out_select,
   output logic [6*2-1:0]        out_bank,
   output logic [6*8-1:0]        out_entry,
   output logic [5:0]            launch_valid,
@@ -55,6 +58,10 @@ module rob_allocator #(
   logic [POOL_BANKS-1:0] bank_granted;
   logic [POOL_BANKS-1:0] refill;
   logic [7:0]           pooled_sum;
+  logic [7:0]           token_total;
+  logic [7:0]           token_room;
+  logic [2:0]           token_pointer;
+  logic [5:0]           token_turn;
 
   // Slice state
   logic [BANK_BITS-1:0] bank_pointer [SLICES];
@@ -175,7 +182,7 @@ module rob_allocator #(
 
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < SLICES; slice++) begin
-      out_source[3*slice +: 3] <= home[slice] ? 3'(slice) : foreign_source[slice];
+      out_select[6*slice +: 6] <= home[slice] ? 6'(1 << slice) : foreign_grant[slice];
       out_bank[2*slice +: 2] <= 2'(bank_pick[slice]);
       out_entry[8*slice +: 8] <= entry_pick[slice];
     end
@@ -254,6 +261,36 @@ module rob_allocator #(
     end
   end
 
+  // Hand out tokens against pooled handles that no lane holds yet; when few are left, one a cycle in turn
+  always_comb begin
+    token_total = 8'd0;
+    for (int lane = 0; lane < 6; lane++) begin
+      token_total = token_total + 8'(tokens[3*lane +: 3]);
+    end
+    token_room = pooled_sum - token_total;
+    token_turn = '0;
+    for (int offset = 0; offset < 6; offset++) begin
+      if (token_turn == '0 && token_want[(int'(token_pointer) + offset) % 6]) begin
+        token_turn[(int'(token_pointer) + offset) % 6] = 1'b1;
+      end
+    end
+    if (token_room >= 8'd6) begin
+      token_issue = token_want;
+    end else if (token_room != 8'd0) begin
+      token_issue = token_turn;
+    end else begin
+      token_issue = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token_pointer <= 3'd0;
+    end else begin
+      token_pointer <= token_pointer == 3'd5 ? 3'd0 : token_pointer + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pooled_total <= 8'd0;
@@ -284,21 +321,18 @@ module rob_allocator #(
     assign held_base = held[stream] > 13'(freed) ? held[stream] - 13'(freed) : 13'd0;
     assign limit = {1'b0, quota[13*stream +: 13]};
     assign reserve_limit = limit + 14'd32;
+    assign quota_room[14*stream +: 14] = limit > {1'b0, held_base} ? limit - {1'b0, held_base} : 14'd0;
+    assign reserve_room[14*stream +: 14] = reserve_limit > {1'b0, held_base} ? reserve_limit - {1'b0, held_base} : 14'd0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         engine_space[stream] <= 3'(ENGINE_QUEUE_DEPTH);
         engine_space_ok[stream] <= 1'b1;
         held[stream] <= 13'd0;
-        quota_ok[stream] <= 1'b0;
-        reserve_ok[stream] <= 1'b0;
       end else begin
         engine_space[stream] <= space_base - 3'(lane_grant[stream]);
         engine_space_ok[stream] <= lane_grant[stream] ? space_base > 3'd1 : space_base != 3'd0;
         held[stream] <= held_base + 13'(lane_grant[stream]);
-        quota_ok[stream] <= lane_grant[stream] ? {1'b0, held_base} + 14'd1 < limit : {1'b0, held_base} < limit;
-        reserve_ok[stream] <= lane_grant[stream] ? {1'b0, held_base} + 14'd1 < reserve_limit
-                                                 : {1'b0, held_base} < reserve_limit;
       end
     end
 

@@ -5,9 +5,9 @@ module rob_descriptor_fifo #(
   input  logic        clk,
   input  logic        rst_n,
 
-  // Descriptors from the spine
+  // Descriptors from the spine, less their zero upper bits
   input  logic        in_valid,
-  input  logic [63:0] in_data,
+  input  logic [47:0] in_data,
 
   // Host port
   output logic        descriptor_valid,
@@ -20,7 +20,8 @@ module rob_descriptor_fifo #(
 
   localparam int STORE = DEPTH - 1;
 
-  logic [63:0] slot [STORE];
+  logic [47:0] slot [STORE];
+  logic [47:0] head_data;
   logic [2:0]  read_pointer;
   logic [2:0]  write_pointer;
   logic [3:0]  count;
@@ -62,11 +63,13 @@ module rob_descriptor_fifo #(
       slot[write_pointer] <= in_data;
     end
     if (from_store) begin
-      descriptor_data <= slot[read_pointer];
+      head_data <= slot[read_pointer];
     end else if (refill && in_valid) begin
-      descriptor_data <= in_data;
+      head_data <= in_data;
     end
   end
+
+  assign descriptor_data = {16'd0, head_data};
 
   // The engine never sends more descriptors than it holds credits for
   assert property (@(posedge clk) !rst_n || !store_in || int'(count) < STORE || from_store);

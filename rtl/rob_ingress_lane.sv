@@ -20,8 +20,11 @@ module rob_ingress_lane #(
   input  logic [287:0]  ecc_mask,
 
   // Allocator
-  input  logic          quota_ok,
-  input  logic          reserve_ok,
+  input  logic [13:0]   quota_room,
+  input  logic [13:0]   reserve_room,
+  output logic          token_want,
+  input  logic          token_issue,
+  output logic [2:0]    tokens,
   output logic          request,
   input  logic          grant,
   output logic [287:0]  launch_data,
@@ -40,11 +43,11 @@ module rob_ingress_lane #(
   logic [23:0]  beat_tag;
   logic         first_valid;
   logic         first_valid_next;
-  logic [127:0] first_data;
+  logic [143:0] first_encoded;
   logic [23:0]  first_tag;
   logic         pair;
 
-  logic [255:0] cell_bits;
+  logic [143:0] beat_encoded;
   logic [4:0]   byte_count_minus_one;
   logic [25:0]  header_fields;
   logic [5:0]   header_check;
@@ -57,12 +60,19 @@ module rob_ingress_lane #(
   logic [287:0] slot_data [2];
   logic [31:0]  slot_header [2];
   logic [1:0]   slot_hold;
-  logic [1:0]   slot_match;
   logic         head;
   logic         tail;
   logic [1:0]   count;
   logic         launch_slot;
   logic [2:0]   beats_kept;
+  logic [1:0]   cells_kept;
+  logic [2:0]   tokens_kept;
+  logic [4:0]   idle_count;
+  logic         idle;
+  logic         release_tokens;
+  logic         mid_cell;
+  logic         below_quota;
+  logic         release_beat;
 
   assign accepted = ingress_valid && ingress_ready;
 
@@ -83,11 +93,10 @@ module rob_ingress_lane #(
     end
   end
 
+  // Load the beat on every open cycle, since it is read only in the cycle after its acceptance
   always_ff @(posedge gated_clk) begin
-    if (accepted) begin
-      beat_data <= ingress_data;
-      beat_tag <= ingress_tag;
-    end
+    beat_data <= ingress_data;
+    beat_tag <= ingress_tag;
   end
 
   // Pair two beats with equal tags; a lone older beat is dropped
@@ -102,29 +111,30 @@ module rob_ingress_lane #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (beat_valid && !pair) begin
-      first_data <= beat_data;
-      first_tag <= beat_tag;
-    end
-  end
-
-  // Encode the four data words and the header
-  assign cell_bits = {beat_data, first_data};
-
-  for (genvar word = 0; word < 4; word++) begin : g_word
+  // Encode each beat as it passes, so that one pair of word encoders serves both
+  for (genvar word = 0; word < 2; word++) begin : g_word
     logic [7:0] check;
 
     rob_secded_encode #(
       .DATA_BITS  (64),
       .CHECK_BITS (8)
     ) u_encode (
-      .data  (cell_bits[64*word +: 64]),
+      .data  (beat_data[64*word +: 64]),
       .check (check)
     );
 
-    assign encoded[72*word +: 72] = {check, cell_bits[64*word +: 64]};
+    assign beat_encoded[72*word +: 72] = {check, beat_data[64*word +: 64]};
   end
+
+  always_ff @(posedge gated_clk) begin
+    if (beat_valid && !pair) begin
+      first_encoded <= beat_encoded;
+      first_tag <= beat_tag;
+    end
+  end
+
+  // Join the two beats and encode the header
+  assign encoded = {beat_encoded, first_encoded};
 
   assign byte_count_minus_one = 5'(first_tag[5:0] - 6'd1);
   assign header_fields = {3'(STREAM), byte_count_minus_one, first_tag[6], first_tag[11:7], first_tag[23:12]};
@@ -172,8 +182,14 @@ module rob_ingress_lane #(
     end
   end
 
+  // Judge the window for an arriving cell and for every stored entry each cycle
+  logic [11:0] arriving_distance;
+  logic        arriving_hold;
+
+  assign arriving_distance = first_tag[23:12] - release_sequence;
+  assign arriving_hold = arriving_distance >= 12'd256 && arriving_distance < 12'd2048;
+
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    logic [11:0] sequence_next;
     logic [11:0] distance;
 
     always_ff @(posedge gated_clk) begin
@@ -183,23 +199,21 @@ module rob_ingress_lane #(
       end
     end
 
-    // Judge the window for the entry every cycle
-    assign sequence_next = (pair && tail == 1'(slot)) ? first_tag[23:12] : slot_header[slot][11:0];
-    assign distance = sequence_next - release_sequence;
+    assign distance = slot_header[slot][11:0] - release_sequence;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_hold[slot] <= 1'b0;
-        slot_match[slot] <= 1'b0;
+      end else if (pair && tail == 1'(slot)) begin
+        slot_hold[slot] <= arriving_hold;
       end else begin
-        slot_hold[slot] <= !distance[11] && distance[10:8] != 3'd0;
-        slot_match[slot] <= distance == 12'd0;
+        slot_hold[slot] <= distance >= 12'd256 && distance < 12'd2048;
       end
     end
   end
 
   // Ask for a handle
-  assign request = slot_valid[head] && !slot_hold[head] && (quota_ok || (reserve_ok && slot_match[head]));
+  assign request = slot_valid[head] && !slot_hold[head];
 
   // Keep the granted slot for the crossbar in the next cycle
   always_ff @(posedge clk) begin
@@ -213,7 +227,42 @@ module rob_ingress_lane #(
   assign launch_data = slot_data[launch_slot];
   assign launch_header = slot_header[launch_slot];
 
-  // Ready holds room for every beat that can arrive before it falls
+  // Hold a token, a handle reserved in the pools, for every cell taken and one more
+  assign cells_kept = count + 2'(pair) + 2'(accepted || first_valid_next);
+  assign tokens_kept = tokens + 3'(token_issue);
+  assign idle = idle_count == 5'd16;
+  assign token_want = enable && !idle && tokens < 3'd4;
+
+  // Give the tokens back once the stream has been quiet for 16 cycles with the lane empty
+  assign release_tokens = (idle || !enable) && count == 2'd0 && !beat_valid && !first_valid && !accepted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tokens <= 3'd0;
+      idle_count <= 5'd0;
+    end else begin
+      if (ingress_valid || !enable) begin
+        idle_count <= 5'd0;
+      end else if (!idle) begin
+        idle_count <= idle_count + 5'd1;
+      end
+      if (release_tokens) begin
+        tokens <= 3'd0;
+      end else begin
+        tokens <= tokens_kept - 3'(grant);
+      end
+    end
+  end
+
+  // Expect the partner of a lone first beat next; it needs no token or quota of its own
+  assign mid_cell = accepted ? !first_valid_next : first_valid_next;
+
+  // At quota, take only a waiting beat of the segment at the release sequence, within the reserve
+  assign below_quota = 14'(cells_kept) < quota_room;
+  assign release_beat = ingress_valid && !accepted && ingress_tag[23:12] == release_sequence
+                     && 14'(cells_kept) < reserve_room;
+
+  // Ready holds room for every beat that can arrive before it falls, a token for its cell and quota room
   assign beats_kept = 3'(accepted) + 3'(first_valid_next) + 3'({count + 2'(pair), 1'b0});
 
   always_ff @(posedge clk) begin
@@ -221,7 +270,8 @@ module rob_ingress_lane #(
       ingress_ready <= 1'b0;
       lane_waiting <= 1'b0;
     end else begin
-      ingress_ready <= enable && (grant ? beats_kept <= 3'd6 : beats_kept <= 3'd4);
+      ingress_ready <= enable && !release_tokens && (grant ? beats_kept <= 3'd6 : beats_kept <= 3'd4)
+                    && (mid_cell || (tokens_kept > 3'(cells_kept) && (below_quota || release_beat)));
       lane_waiting <= slot_valid[head] && slot_hold[head];
     end
   end

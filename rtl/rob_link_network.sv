@@ -55,10 +55,16 @@ module rob_link_network #(
   logic [5:0]          free_grant [6];
   logic [2:0]          link_source [6];
   logic [2:0]          free_source [6];
+  logic [5:0]          link_request [6];
+  logic [5:0]          free_request [6];
+  logic [12:0]         link_handle [6];
+  logic [12:0]         link_value [6];
+  logic [12:0]         free_handle [6];
   logic [5:0]          link_send;
   logic [5:0]          free_send;
   logic [5:0]          pop;
-  logic [2:0]          bank_credit [BANK_COUNT];
+  logic [2:0]          bank_count [BANK_COUNT];
+  logic [BANK_COUNT-1:0] bank_credit;
 
   // Acknowledgements
   logic [BANK_COUNT-1:0] done_valid;
@@ -67,17 +73,7 @@ module rob_link_network #(
   logic [6:0]            ack_pending [6];
   logic [5:0]            discard_ack;
 
-  // Output registers near the network and near the slices
-  logic [5:0]          near_link_valid;
-  logic [1:0]          near_link_bank [6];
-  logic [7:0]          near_link_entry [6];
-  logic [12:0]         near_link_next [6];
-  logic [2:0]          near_link_engine [6];
-  logic [5:0]          near_free_valid;
-  logic [1:0]          near_free_bank [6];
-  logic [7:0]          near_free_entry [6];
-  logic [5:0]          near_credit;
-  logic [5:0]          near_ack;
+  logic [5:0]          arrived;
   logic [5:0]          wake_source;
   logic [5:0]          wake_register;
   logic [5:0]          wake_hold;
@@ -97,7 +93,8 @@ module rob_link_network #(
         if (pop[engine]) begin
           buffer_read[engine] <= buffer_read[engine] + 2'd1;
         end
-        buffer_count[engine] <= buffer_count[engine] + 3'(request_valid[engine]) - 3'(pop[engine]);
+        buffer_count[engine] <= pop[engine] ? buffer_count[engine] + 3'(request_valid[engine]) - 3'd1
+                                            : buffer_count[engine] + 3'(request_valid[engine]);
         for (int slot = 0; slot < DEPTH; slot++) begin
           if (request_valid[engine] && int'(buffer_write[engine]) == slot) begin
             buffer_entry_valid[engine][slot] <= 1'b1;
@@ -115,13 +112,36 @@ module rob_link_network #(
       end
     end
 
-    assign head_valid[engine] = buffer_count[engine] != 3'd0;
+    // Hold a request one cycle in the buffer, so that the wake leads it to the slice by two
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        arrived[engine] <= 1'b0;
+      end else begin
+        arrived[engine] <= request_valid[engine];
+      end
+    end
+
+    assign head_valid[engine] = buffer_count[engine] != 3'd0 && !(buffer_count[engine] == 3'd1 && arrived[engine]);
     assign {head_free[engine], head_handle[engine], head_next[engine]} = buffer_slot[engine][buffer_read[engine]];
     assign head_routable[engine] = head_handle[engine][12:10] < 3'd6 && int'(head_handle[engine][9:8]) < BANKS;
     assign head_discard[engine] = head_valid[engine] && !head_routable[engine];
   end
 
-  // Pick one link write and one free for every slice, rotating over the engines
+  // Sort every head into a link write or a free for its slice
+  always_comb begin
+    for (int engine = 0; engine < 6; engine++) begin
+      logic credit_ok;
+      credit_ok = bank_credit[(int'(head_handle[engine][12:10]) * BANKS + int'(head_handle[engine][9:8])) % BANK_COUNT];
+      for (int slice = 0; slice < 6; slice++) begin
+        logic aimed;
+        aimed = head_valid[engine] && head_routable[engine] && int'(head_handle[engine][12:10]) == slice;
+        link_request[slice][engine] = aimed && !head_free[engine] && credit_ok;
+        free_request[slice][engine] = aimed && head_free[engine];
+      end
+    end
+  end
+
+  // Pick one of each for every slice, rotating over the engines
   always_comb begin
     for (int slice = 0; slice < 6; slice++) begin
       logic link_found;
@@ -134,19 +154,14 @@ module rob_link_network #(
       free_source[slice] = 3'd0;
       for (int offset = 0; offset < 6; offset++) begin
         logic [2:0] engine;
-        int         bank;
-        logic       aimed;
         engine = 3'((int'(link_pointer[slice]) + offset) % 6);
-        bank = slice * BANKS + int'(head_handle[engine][9:8]);
-        aimed = head_valid[engine] && head_routable[engine] && int'(head_handle[engine][12:10]) == slice;
-        if (!link_found && aimed && !head_free[engine] && bank_credit[bank % BANK_COUNT] != 3'd0) begin
+        if (!link_found && link_request[slice][engine]) begin
           link_found = 1'b1;
           link_grant[slice][engine] = 1'b1;
           link_source[slice] = engine;
         end
         engine = 3'((int'(free_pointer[slice]) + offset) % 6);
-        aimed = head_valid[engine] && head_routable[engine] && int'(head_handle[engine][12:10]) == slice;
-        if (!free_found && aimed && head_free[engine]) begin
+        if (!free_found && free_request[slice][engine]) begin
           free_found = 1'b1;
           free_grant[slice][engine] = 1'b1;
           free_source[slice] = engine;
@@ -154,6 +169,20 @@ module rob_link_network #(
       end
       link_send[slice] = link_found;
       free_send[slice] = free_found;
+    end
+  end
+
+  // Switch the granted heads to their slices
+  always_comb begin
+    for (int slice = 0; slice < 6; slice++) begin
+      link_handle[slice] = '0;
+      link_value[slice] = '0;
+      free_handle[slice] = '0;
+      for (int engine = 0; engine < 6; engine++) begin
+        link_handle[slice] = link_handle[slice] | ({13{link_grant[slice][engine]}} & head_handle[engine]);
+        link_value[slice] = link_value[slice] | ({13{link_grant[slice][engine]}} & head_next[engine]);
+        free_handle[slice] = free_handle[slice] | ({13{free_grant[slice][engine]}} & head_handle[engine]);
+      end
     end
   end
 
@@ -185,66 +214,63 @@ module rob_link_network #(
     end
   end
 
-  // Count link queue credits a bank
+  // Count link queue credits a bank, settling the count before the late grant picks one of two values
   for (genvar bank = 0; bank < BANK_COUNT; bank++) begin : g_credit
-    logic credit_return;
-    logic taken;
+    logic       credit_return;
+    logic [2:0] credit_base;
+    logic [5:0] aimed_here;
+    logic       taken;
 
-    assign taken = link_send[bank / BANKS] && int'(head_handle[link_source[bank / BANKS]][9:8]) == bank % BANKS;
+    always_comb begin
+      for (int engine = 0; engine < 6; engine++) begin
+        aimed_here[engine] = int'(head_handle[engine][9:8]) == bank % BANKS;
+      end
+    end
+
+    assign credit_base = bank_count[bank] + 3'(credit_return);
+    assign taken = |(link_grant[bank / BANKS] & aimed_here);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit_return <= 1'b0;
-        bank_credit[bank] <= 3'd4;
+        bank_count[bank] <= 3'd4;
+        bank_credit[bank] <= 1'b1;
       end else begin
         credit_return <= link_credit[bank];
-        bank_credit[bank] <= bank_credit[bank] + 3'(credit_return) - 3'(taken);
+        bank_count[bank] <= taken ? credit_base - 3'd1 : credit_base;
+        bank_credit[bank] <= taken ? credit_base > 3'd1 : credit_base != 3'd0;
       end
     end
   end
 
-  // Register the routed requests twice on their way to the slices
+  // Register the routed requests
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      near_link_valid <= '0;
-      near_free_valid <= '0;
-      near_credit <= '0;
-      near_ack <= '0;
       link_valid <= '0;
       free_valid <= '0;
       request_credit <= '0;
       link_ack <= '0;
       drop_free <= '0;
     end else begin
-      near_link_valid <= link_send;
-      near_free_valid <= free_send;
-      near_credit <= pop;
+      link_valid <= link_send;
+      free_valid <= free_send;
+      request_credit <= pop;
       for (int engine = 0; engine < 6; engine++) begin
-        near_ack[engine] <= ack_pending[engine] != 7'd0;
+        link_ack[engine] <= ack_pending[engine] != 7'd0;
         drop_free[engine] <= |{free_grant[0][engine], free_grant[1][engine], free_grant[2][engine],
                                free_grant[3][engine], free_grant[4][engine], free_grant[5][engine]};
       end
-      link_valid <= near_link_valid;
-      free_valid <= near_free_valid;
-      request_credit <= near_credit;
-      link_ack <= near_ack;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < 6; slice++) begin
-      near_link_bank[slice] <= head_handle[link_source[slice]][9:8];
-      near_link_entry[slice] <= head_handle[link_source[slice]][7:0];
-      near_link_next[slice] <= head_next[link_source[slice]];
-      near_link_engine[slice] <= link_source[slice];
-      near_free_bank[slice] <= head_handle[free_source[slice]][9:8];
-      near_free_entry[slice] <= head_handle[free_source[slice]][7:0];
-      link_bank[2*slice +: 2] <= near_link_bank[slice];
-      link_entry[8*slice +: 8] <= near_link_entry[slice];
-      link_next[13*slice +: 13] <= near_link_next[slice];
-      link_engine[3*slice +: 3] <= near_link_engine[slice];
-      free_bank[2*slice +: 2] <= near_free_bank[slice];
-      free_entry[8*slice +: 8] <= near_free_entry[slice];
+      link_bank[2*slice +: 2] <= link_handle[slice][9:8];
+      link_entry[8*slice +: 8] <= link_handle[slice][7:0];
+      link_next[13*slice +: 13] <= link_value[slice];
+      link_engine[3*slice +: 3] <= link_source[slice];
+      free_bank[2*slice +: 2] <= free_handle[slice][9:8];
+      free_entry[8*slice +: 8] <= free_handle[slice][7:0];
     end
   end
 
@@ -288,8 +314,7 @@ module rob_link_network #(
           wake_source[request_handle[13*engine+10 +: 3]] = 1'b1;
         end
       end
-      if (buffer_count[engine] != 3'd0 || near_credit[engine] || near_ack[engine] || done_count[engine] != 5'd0
-          || ack_pending[engine] != 7'd0) begin
+      if (buffer_count[engine] != 3'd0 || done_count[engine] != 5'd0 || ack_pending[engine] != 7'd0) begin
         wake_source[engine] = 1'b1;
       end
       for (int slot = 0; slot < DEPTH; slot++) begin
@@ -306,7 +331,6 @@ module rob_link_network #(
         wake_source[done_engine[bank]] = 1'b1;
       end
     end
-    wake_source = wake_source | near_link_valid | near_free_valid;
   end
 
   always_ff @(posedge clk) begin

@@ -39,18 +39,14 @@ module rob_read_arbiter #(
 
   // Let one head a bank leave, in rotating order
   always_comb begin
-    leave = '0;
-    for (int offset = 0; offset < 3; offset++) begin
-      logic [1:0] port;
-      logic       blocked;
-      port = 2'((int'(priority_first) + offset) % 3);
-      blocked = 1'b0;
+    for (int port = 0; port < 3; port++) begin
+      leave[port] = eligible[port];
       for (int other = 0; other < 3; other++) begin
-        if (leave[other] && routable[other] && routable[port] && bank_of[other] == bank_of[port]) begin
-          blocked = 1'b1;
+        if (other != port && eligible[other] && routable[other] && routable[port] && bank_of[other] == bank_of[port]
+            && (other + 3 - int'(priority_first)) % 3 < (port + 3 - int'(priority_first)) % 3) begin
+          leave[port] = 1'b0;
         end
       end
-      leave[port] = eligible[port] && !blocked;
     end
   end
 

@@ -47,8 +47,8 @@ module rob_read_port
   output logic [5:0]        pending
 );
 
-  localparam int RETURN_STAGES = 3;
-  localparam int LOCAL_STAGES = 9;
+  localparam int RETURN_STAGES = 2;
+  localparam int LOCAL_STAGES = 8;
 
   logic              accepted;
   logic [1:0]        slot_valid;
@@ -118,16 +118,24 @@ module rob_read_port
   assign local_not_stored = leave && !leave_routable;
 
   // Delay each request so that every column answers in the same cycle
-  for (genvar slice = 0; slice < 6; slice++) begin : g_request
-    localparam int STAGES = 2 + int'(COLUMNS[2*slice +: 2]);
+  for (genvar column = 0; column < 3; column++) begin : g_request
+    localparam int STAGES = 2 + column;
 
-    logic [STAGES-1:0] stage_valid;
+    logic [1:0]  stage_valid [STAGES];
+    logic [9:0]  request_address;
+    logic [5:0]  column_flight;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        stage_valid <= '0;
+        for (int stage = 0; stage < STAGES; stage++) begin
+          stage_valid[stage] <= 2'b00;
+        end
       end else begin
-        stage_valid[0] <= leave && leave_routable && int'(leave_slice) == slice;
+        for (int slice = 0; slice < 6; slice++) begin
+          if (int'(COLUMNS[2*slice +: 2]) == column) begin
+            stage_valid[0][slice / 3] <= leave && leave_routable && int'(leave_slice) == slice;
+          end
+        end
         for (int stage = 1; stage < STAGES; stage++) begin
           stage_valid[stage] <= stage_valid[stage-1];
         end
@@ -142,19 +150,41 @@ module rob_read_port
       .clk      (clk),
       .rst_n    (rst_n),
       .data_in  (head_handle[9:0]),
-      .data_out ({slice_read_bank[2*slice +: 2], slice_read_entry[8*slice +: 8]})
+      .data_out (request_address)
     );
 
-    assign slice_read_valid[slice] = stage_valid[STAGES-1];
-    assign in_flight[slice] = |stage_valid;
-    assign queued[slice] = (slot_valid[0] && int'(slot_handle[0][12:10]) == slice)
-                        || (slot_valid[1] && int'(slot_handle[1][12:10]) == slice);
+    always_comb begin
+      column_flight = '0;
+      for (int slice = 0; slice < 6; slice++) begin
+        if (int'(COLUMNS[2*slice +: 2]) == column) begin
+          for (int stage = 0; stage < STAGES; stage++) begin
+            column_flight[slice] = column_flight[slice] || stage_valid[stage][slice / 3];
+          end
+        end
+      end
+    end
+
+    for (genvar slice = 0; slice < 6; slice++) begin : g_slice
+      if (int'(COLUMNS[2*slice +: 2]) == column) begin : g_here
+        assign slice_read_valid[slice] = stage_valid[STAGES-1][slice / 3];
+        assign slice_read_bank[2*slice +: 2] = request_address[9:8];
+        assign slice_read_entry[8*slice +: 8] = request_address[7:0];
+      end
+    end
+  end
+
+  always_comb begin
+    in_flight = g_request[0].column_flight | g_request[1].column_flight | g_request[2].column_flight;
+    for (int slice = 0; slice < 6; slice++) begin
+      queued[slice] = (slot_valid[0] && int'(slot_handle[0][12:10]) == slice)
+                   || (slot_valid[1] && int'(slot_handle[1][12:10]) == slice);
+    end
   end
 
   assign pending = queued | in_flight;
 
-  // Collect the answer column by column on the way east
-  for (genvar stage = 0; stage < RETURN_STAGES; stage++) begin : g_return
+  // Collect the answer column by column on the way east; an idle stage reloads zero, so no mask is needed
+  for (genvar stage = 0; stage <= RETURN_STAGES; stage++) begin : g_return
     logic         prior_valid;
     logic         prior_not_stored;
     logic [287:0] prior_data;
@@ -165,12 +195,6 @@ module rob_read_port
     logic [287:0] merge_data;
     logic [31:0]  merge_header;
     logic [12:0]  merge_next;
-    logic         stage_clk;
-    logic         valid;
-    logic         not_stored;
-    logic [287:0] data;
-    logic [31:0]  header;
-    logic [12:0]  next;
 
     if (stage == 0) begin : g_west
       assign prior_valid = 1'b0;
@@ -179,11 +203,11 @@ module rob_read_port
       assign prior_header = '0;
       assign prior_next = '0;
     end else begin : g_east
-      assign prior_valid = g_return[stage-1].valid;
-      assign prior_not_stored = g_return[stage-1].valid && g_return[stage-1].not_stored;
-      assign prior_data = g_return[stage-1].valid ? g_return[stage-1].data : '0;
-      assign prior_header = g_return[stage-1].valid ? g_return[stage-1].header : '0;
-      assign prior_next = g_return[stage-1].valid ? g_return[stage-1].next : '0;
+      assign prior_valid = g_return[stage-1].g_register.valid;
+      assign prior_not_stored = g_return[stage-1].g_register.not_stored;
+      assign prior_data = g_return[stage-1].g_register.data;
+      assign prior_header = g_return[stage-1].g_register.header;
+      assign prior_next = g_return[stage-1].g_register.next;
     end
 
     always_comb begin
@@ -203,34 +227,43 @@ module rob_read_port
       end
     end
 
-    rob_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (merge_valid || gate_open),
-      .test_enable (scan_en),
-      .gated_clk   (stage_clk)
-    );
+    if (stage < RETURN_STAGES) begin : g_register
+      logic         stage_clk;
+      logic         valid;
+      logic         not_stored;
+      logic [287:0] data;
+      logic [31:0]  header;
+      logic [12:0]  next;
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        valid <= 1'b0;
-      end else begin
-        valid <= merge_valid;
+      rob_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (merge_valid || valid || gate_open),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+      );
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          valid <= 1'b0;
+        end else begin
+          valid <= merge_valid;
+        end
       end
-    end
 
-    always_ff @(posedge stage_clk) begin
-      not_stored <= merge_not_stored;
-      data <= merge_data;
-      header <= merge_header;
-      next <= merge_next;
+      always_ff @(posedge stage_clk) begin
+        not_stored <= merge_not_stored;
+        data <= merge_data;
+        header <= merge_header;
+        next <= merge_next;
+      end
     end
   end
 
-  assign east_valid = g_return[RETURN_STAGES-1].valid;
-  assign east_not_stored = g_return[RETURN_STAGES-1].not_stored;
-  assign east_data = g_return[RETURN_STAGES-1].data;
-  assign east_header = g_return[RETURN_STAGES-1].header;
-  assign east_next = g_return[RETURN_STAGES-1].next;
+  assign east_valid = g_return[RETURN_STAGES].merge_valid;
+  assign east_not_stored = g_return[RETURN_STAGES].merge_not_stored;
+  assign east_data = g_return[RETURN_STAGES].merge_data;
+  assign east_header = g_return[RETURN_STAGES].merge_header;
+  assign east_next = g_return[RETURN_STAGES].merge_next;
 
   // Answer a handle outside the block without a slice
   rob_delay #(

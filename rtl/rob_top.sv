@@ -159,7 +159,8 @@ module rob_top (
     .reset_n_out (fabric_reset_n)
   );
 
-  // Release the slices two cycles ahead of the top's own logic, so that they can take the first transfer
+  // Assert reset everywhere at the next edge, but release the slices two cycles ahead of the top's own logic,
+  // so that they can take the first transfer
   logic       reset_stage1;
   logic       reset_stage2;
   logic       reset_stage3;
@@ -177,15 +178,15 @@ module rob_top (
     reset_stage1 <= core_reset_sync_n;
     reset_stage2 <= reset_stage1;
     reset_stage3 <= reset_stage2;
-    slice_reset_n <= {6{reset_stage1}};
-    lane_reset_n <= reset_stage3;
-    allocator_reset_n <= reset_stage3;
-    crossbar_reset_n <= reset_stage3;
-    network_reset_n <= reset_stage3;
-    read_reset_n <= reset_stage3;
-    east_reset_n <= reset_stage3;
-    control_reset_n <= reset_stage3;
-    spine_reset_n <= reset_stage3;
+    slice_reset_n <= {6{reset_stage1 && core_reset_sync_n}};
+    lane_reset_n <= reset_stage3 && core_reset_sync_n;
+    allocator_reset_n <= reset_stage3 && core_reset_sync_n;
+    crossbar_reset_n <= reset_stage3 && core_reset_sync_n;
+    network_reset_n <= reset_stage3 && core_reset_sync_n;
+    read_reset_n <= reset_stage3 && core_reset_sync_n;
+    east_reset_n <= reset_stage3 && core_reset_sync_n;
+    control_reset_n <= reset_stage3 && core_reset_sync_n;
+    spine_reset_n <= reset_stage3 && core_reset_sync_n;
   end
 
   // Hold the clock gates open in reset, for 16 cycles after it and on request
@@ -268,41 +269,20 @@ module rob_top (
     .event_uncorrectable (control_uncorrectable)
   );
 
-  // Carry the slice configuration in three stages and wake a slice while a change travels
+  // Register the slice configuration once on its way from the control unit
   localparam int CONFIG_BITS = 1 + 16 + 12 + 1;
 
-  logic [CONFIG_BITS-1:0] config_source [6];
-  logic [CONFIG_BITS-1:0] config_stage [3][6];
-  logic [5:0]             config_wake_source;
-  logic [5:0]             config_wake;
-  logic [5:0]             config_wake_hold;
-
-  always_comb begin
-    for (int slice = 0; slice < 6; slice++) begin
-      config_source[slice] = {gate_override, timeout_cycles, start_sequence[12*slice +: 12], stream_enable[slice]};
-      config_wake_source[slice] = config_source[slice] != config_stage[0][slice]
-                               || config_stage[0][slice] != config_stage[1][slice]
-                               || config_stage[1][slice] != config_stage[2][slice];
-    end
-  end
+  logic [CONFIG_BITS-1:0] slice_config [6];
 
   always_ff @(posedge clk) begin
     if (!spine_reset_n) begin
-      for (int stage = 0; stage < 3; stage++) begin
-        for (int slice = 0; slice < 6; slice++) begin
-          config_stage[stage][slice] <= '0;
-        end
+      for (int slice = 0; slice < 6; slice++) begin
+        slice_config[slice] <= '0;
       end
-      config_wake <= '0;
-      config_wake_hold <= '0;
     end else begin
       for (int slice = 0; slice < 6; slice++) begin
-        config_stage[0][slice] <= config_source[slice];
-        config_stage[1][slice] <= config_stage[0][slice];
-        config_stage[2][slice] <= config_stage[1][slice];
+        slice_config[slice] <= {gate_override, timeout_cycles, start_sequence[12*slice +: 12], stream_enable[slice]};
       end
-      config_wake <= config_wake_source;
-      config_wake_hold <= config_wake;
     end
   end
 
@@ -429,8 +409,11 @@ module rob_top (
   // Ingress lanes
   logic [5:0]       lane_request;
   logic [5:0]       lane_grant;
-  logic [5:0]       quota_ok;
-  logic [5:0]       reserve_ok;
+  logic [6*14-1:0]  quota_room;
+  logic [6*14-1:0]  reserve_room;
+  logic [5:0]       token_want;
+  logic [5:0]       token_issue;
+  logic [6*3-1:0]   tokens;
   logic [6*288-1:0] lane_data;
   logic [6*32-1:0]  lane_header;
   logic [5:0]       lane_waiting;
@@ -453,8 +436,11 @@ module rob_top (
       .release_sequence (lane_release_sequence[12*stream +: 12]),
       .ecc_arm          (ecc_arm[stream]),
       .ecc_mask         (ecc_mask),
-      .quota_ok         (quota_ok[stream]),
-      .reserve_ok       (reserve_ok[stream]),
+      .quota_room       (quota_room[14*stream +: 14]),
+      .reserve_room     (reserve_room[14*stream +: 14]),
+      .token_want       (token_want[stream]),
+      .token_issue      (token_issue[stream]),
+      .tokens           (tokens[3*stream +: 3]),
       .request          (lane_request[stream]),
       .grant            (lane_grant[stream]),
       .launch_data      (lane_data[288*stream +: 288]),
@@ -466,7 +452,7 @@ module rob_top (
 
   // Allocator
   logic [5:0]            out_valid;
-  logic [6*3-1:0]        out_source;
+  logic [6*6-1:0]        out_select;
   logic [6*2-1:0]        out_bank;
   logic [6*8-1:0]        out_entry;
   logic [5:0]            launch_valid;
@@ -492,11 +478,14 @@ module rob_top (
     .rst_n            (allocator_reset_n),
     .lane_request     (lane_request),
     .lane_grant       (lane_grant),
-    .quota_ok         (quota_ok),
-    .reserve_ok       (reserve_ok),
     .quota            (lane_quota),
+    .quota_room       (quota_room),
+    .reserve_room     (reserve_room),
+    .token_want       (token_want),
+    .token_issue      (token_issue),
+    .tokens           (tokens),
     .out_valid        (out_valid),
-    .out_source       (out_source),
+    .out_select       (out_select),
     .out_bank         (out_bank),
     .out_entry        (out_entry),
     .launch_valid     (launch_valid),
@@ -531,7 +520,7 @@ module rob_top (
     .scan_en       (scan_en),
     .gate_open     (gate_open),
     .out_valid     (out_valid),
-    .out_source    (out_source),
+    .out_select    (out_select),
     .out_bank      (out_bank),
     .out_entry     (out_entry),
     .launch_valid  (launch_valid),
@@ -791,15 +780,15 @@ module rob_top (
   logic [5:0] credit_pipe_busy;
 
   for (genvar slice = 0; slice < 6; slice++) begin : g_east_spine
-    localparam int HOPS = 3 - int'(COLUMNS[2*slice +: 2]);
+    localparam int HOPS = 2 - int'(COLUMNS[2*slice +: 2]);
 
     logic        descriptor_in_valid;
-    logic [63:0] descriptor_in_data;
+    logic [47:0] descriptor_in_data;
     logic [1:0]  credit_stage;
 
     rob_delay #(
       .WIDTH  (BANKS),
-      .STAGES (HOPS)
+      .STAGES (HOPS + 1)
     ) u_busy (
       .clk      (clk),
       .rst_n    (east_reset_n),
@@ -807,26 +796,37 @@ module rob_top (
       .data_out (east_bank_busy[slice*BANKS +: BANKS])
     );
 
-    rob_delay #(
-      .WIDTH  (1),
-      .STAGES (HOPS)
-    ) u_descriptor_valid (
-      .clk      (clk),
-      .rst_n    (east_reset_n),
-      .data_in  (slice_descriptor_valid[slice]),
-      .data_out (descriptor_in_valid)
-    );
+    if (HOPS == 0) begin : g_near
+      assign descriptor_in_valid = slice_descriptor_valid[slice];
+      assign descriptor_in_data = slice_descriptor_data[64*slice +: 48];
+    end else begin : g_far
+      rob_delay #(
+        .WIDTH  (1),
+        .STAGES (HOPS)
+      ) u_descriptor_valid (
+        .clk      (clk),
+        .rst_n    (east_reset_n),
+        .data_in  (slice_descriptor_valid[slice]),
+        .data_out (descriptor_in_valid)
+      );
 
-    rob_delay #(
-      .WIDTH  (64),
-      .STAGES (HOPS),
-      .RESET  (1'b0)
-    ) u_descriptor_data (
-      .clk      (clk),
-      .rst_n    (east_reset_n),
-      .data_in  (slice_descriptor_data[64*slice +: 64]),
-      .data_out (descriptor_in_data)
-    );
+      rob_delay #(
+        .WIDTH  (48),
+        .STAGES (HOPS),
+        .RESET  (1'b0)
+      ) u_descriptor_data (
+        .clk      (clk),
+        .rst_n    (east_reset_n),
+        .data_in  (slice_descriptor_data[64*slice +: 48]),
+        .data_out (descriptor_in_data)
+      );
+    end
+
+    // Carry only the low 48 bits, since the rest of a descriptor is zero by format
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [15:0] descriptor_zero;
+    assign descriptor_zero = slice_descriptor_data[64*slice+48 +: 16];
+    /* verilator lint_on UNUSEDSIGNAL */
 
     rob_descriptor_fifo u_fifo (
       .clk              (clk),
@@ -935,8 +935,7 @@ module rob_top (
     localparam int COLUMN = int'(COLUMNS[2*slice +: 2]);
 
     assign slice_wake[slice] = west_wake[COLUMN] || west_wake[COLUMN+1] || network_wake[slice] || east_wake[slice]
-                            || east_wake_hold[slice] || config_wake[slice] || config_wake_hold[slice]
-                            || engine_queue_active[slice];
+                            || east_wake_hold[slice] || engine_queue_active[slice];
   end
 
   rob_slice u_slice0 (
@@ -947,10 +946,10 @@ module rob_top (
     .scan_out             (scan_out[4*0 +: 4]),
     .slice_id             (3'd0),
     .wake                 (slice_wake[0]),
-    .gate_override        (config_stage[2][0][29]),
-    .stream_enable        (config_stage[2][0][0]),
-    .start_sequence       (config_stage[2][0][12:1]),
-    .timeout_cycles       (config_stage[2][0][28:13]),
+    .gate_override        (slice_config[0][29]),
+    .stream_enable        (slice_config[0][0]),
+    .start_sequence       (slice_config[0][12:1]),
+    .timeout_cycles       (slice_config[0][28:13]),
     .release_sequence     (slice_release_sequence[0*12 +: 12]),
     .lane_waiting         (slice_lane_waiting[0]),
     .engine_valid         (slice_engine_valid[0]),
@@ -1010,10 +1009,10 @@ module rob_top (
     .scan_out             (scan_out[4*1 +: 4]),
     .slice_id             (3'd1),
     .wake                 (slice_wake[1]),
-    .gate_override        (config_stage[2][1][29]),
-    .stream_enable        (config_stage[2][1][0]),
-    .start_sequence       (config_stage[2][1][12:1]),
-    .timeout_cycles       (config_stage[2][1][28:13]),
+    .gate_override        (slice_config[1][29]),
+    .stream_enable        (slice_config[1][0]),
+    .start_sequence       (slice_config[1][12:1]),
+    .timeout_cycles       (slice_config[1][28:13]),
     .release_sequence     (slice_release_sequence[1*12 +: 12]),
     .lane_waiting         (slice_lane_waiting[1]),
     .engine_valid         (slice_engine_valid[1]),
@@ -1073,10 +1072,10 @@ module rob_top (
     .scan_out             (scan_out[4*2 +: 4]),
     .slice_id             (3'd2),
     .wake                 (slice_wake[2]),
-    .gate_override        (config_stage[2][2][29]),
-    .stream_enable        (config_stage[2][2][0]),
-    .start_sequence       (config_stage[2][2][12:1]),
-    .timeout_cycles       (config_stage[2][2][28:13]),
+    .gate_override        (slice_config[2][29]),
+    .stream_enable        (slice_config[2][0]),
+    .start_sequence       (slice_config[2][12:1]),
+    .timeout_cycles       (slice_config[2][28:13]),
     .release_sequence     (slice_release_sequence[2*12 +: 12]),
     .lane_waiting         (slice_lane_waiting[2]),
     .engine_valid         (slice_engine_valid[2]),
@@ -1136,10 +1135,10 @@ module rob_top (
     .scan_out             (scan_out[4*3 +: 4]),
     .slice_id             (3'd3),
     .wake                 (slice_wake[3]),
-    .gate_override        (config_stage[2][3][29]),
-    .stream_enable        (config_stage[2][3][0]),
-    .start_sequence       (config_stage[2][3][12:1]),
-    .timeout_cycles       (config_stage[2][3][28:13]),
+    .gate_override        (slice_config[3][29]),
+    .stream_enable        (slice_config[3][0]),
+    .start_sequence       (slice_config[3][12:1]),
+    .timeout_cycles       (slice_config[3][28:13]),
     .release_sequence     (slice_release_sequence[3*12 +: 12]),
     .lane_waiting         (slice_lane_waiting[3]),
     .engine_valid         (slice_engine_valid[3]),
@@ -1199,10 +1198,10 @@ module rob_top (
     .scan_out             (scan_out[4*4 +: 4]),
     .slice_id             (3'd4),
     .wake                 (slice_wake[4]),
-    .gate_override        (config_stage[2][4][29]),
-    .stream_enable        (config_stage[2][4][0]),
-    .start_sequence       (config_stage[2][4][12:1]),
-    .timeout_cycles       (config_stage[2][4][28:13]),
+    .gate_override        (slice_config[4][29]),
+    .stream_enable        (slice_config[4][0]),
+    .start_sequence       (slice_config[4][12:1]),
+    .timeout_cycles       (slice_config[4][28:13]),
     .release_sequence     (slice_release_sequence[4*12 +: 12]),
     .lane_waiting         (slice_lane_waiting[4]),
     .engine_valid         (slice_engine_valid[4]),
@@ -1262,10 +1261,10 @@ module rob_top (
     .scan_out             (scan_out[4*5 +: 4]),
     .slice_id             (3'd5),
     .wake                 (slice_wake[5]),
-    .gate_override        (config_stage[2][5][29]),
-    .stream_enable        (config_stage[2][5][0]),
-    .start_sequence       (config_stage[2][5][12:1]),
-    .timeout_cycles       (config_stage[2][5][28:13]),
+    .gate_override        (slice_config[5][29]),
+    .stream_enable        (slice_config[5][0]),
+    .start_sequence       (slice_config[5][12:1]),
+    .timeout_cycles       (slice_config[5][28:13]),
     .release_sequence     (slice_release_sequence[5*12 +: 12]),
     .lane_waiting         (slice_lane_waiting[5]),
     .engine_valid         (slice_engine_valid[5]),
