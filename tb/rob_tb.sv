@@ -158,7 +158,6 @@ module rob_tb;
     .ahb_rdata    (ahb_rdata)
   );
 
-  // ---------------------------------------------------------------------------
   // Bookkeeping
 
   int cycle = 0;
@@ -180,7 +179,6 @@ module rob_tb;
   int descriptor_ignore_until = 0;
   bit enable_written [STREAMS];
 
-  // ---------------------------------------------------------------------------
   // Reference model
 
   stream_c streams [STREAMS];
@@ -297,7 +295,6 @@ module rob_tb;
     end
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Host model: read requests, responses and descriptors
 
   read_t ready_pool [$];
@@ -518,7 +515,6 @@ module rob_tb;
       retire(segment);
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Ingress lanes and the segment generator
 
   cell_t lane_queue [STREAMS][$];
@@ -614,7 +610,6 @@ module rob_tb;
     state.lane_queue.push_back(make_cell(s, sequence_number, index, last, bytes, copy));
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Core clock cycle: drive a quarter period after the edge, sample at three quarters
 
   function automatic void drive_inputs();
@@ -807,7 +802,6 @@ module rob_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Register access
 
   task automatic reg_write(logic [11:0] address, logic [31:0] value);
@@ -864,7 +858,6 @@ module rob_tb;
       fail("STATUS never showed the core domain out of reset");
   endtask
 
-  // ---------------------------------------------------------------------------
   // Block bring-up and shutdown
 
   // Forget everything the core held, as a core reset does
@@ -946,7 +939,8 @@ module rob_tb;
       enable_written[s] = 1;
     end
     wait_config();
-    $display("cycle %0d: streams enabled", cycle);
+    $display("cycle %0d: streams enabled at sequences %0d %0d %0d %0d %0d %0d", cycle, start[0], start[1], start[2],
+             start[3], start[4], start[5]);
   endtask
 
   task automatic random_starts(output int start [STREAMS]);
@@ -1048,7 +1042,6 @@ module rob_tb;
     return total;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Tests
 
   // Wait until a lane has sent every queued cell
@@ -1692,8 +1685,11 @@ module rob_tb;
     reg_expect(REG_STATUS, 0, 32'h1, "STATUS bit 0 in core reset");
     wait_cycles(30);
 
-    // A beat in the first cycle after the reset is refused until the stream is enabled
+    // A beat in the first cycle after the reset is refused until the stream is enabled, and a read
+    // presented then waits for ready and finds nothing stored
     void'(queue_segment(0, start[0], 3, 13));
+    if (old_handles.size() > 0)
+      offer_stale(old_handles.pop_front());
     fork
       release_core_reset();
       begin
@@ -1804,7 +1800,7 @@ module rob_tb;
     wait_cycles(1);
   endtask
 
-  // Directed cases from the protocol models
+  // Meetings of engines, link network, banks and read ports
   task automatic test_protocol();
     int start [STREAMS];
     int base;
@@ -1914,7 +1910,6 @@ module rob_tb;
     endcase
   endtask
 
-  // ---------------------------------------------------------------------------
   // Run control
 
   initial begin

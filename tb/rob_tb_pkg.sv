@@ -166,7 +166,8 @@ package rob_tb_pkg;
     int accept_cycle;
   } read_t;
 
-  // Containers of one stream and of one read port, reached through a handle
+  // Queues of one stream and of one read port. Keep them in objects reached through a handle, because the
+  // simulator mishandles push and pop on a queue that is an element of an unpacked array.
   class stream_c;
     cell_t lane_queue[$];
     cell_t generator_cells[$];
