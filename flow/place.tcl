@@ -68,6 +68,10 @@ switch $step {
     }
     close $report
 
+    # Repair slew, capacitance and fanout, with the scan enable tree and the new chain wires
+    estimate_parasitics -placement
+    repair_design
+
     # Save the checkpoint
     estimate_parasitics -placement
     write_db $build/4_1_global_place.odb
@@ -76,11 +80,8 @@ switch $step {
   }
 
   detail {
-    # Repair slew, capacitance and fanout, with the scan enable tree
-    estimate_parasitics -placement
-    repair_design
-
     # Legalize
+    estimate_parasitics -placement
     detailed_placement
     estimate_parasitics -placement
 

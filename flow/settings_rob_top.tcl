@@ -96,6 +96,9 @@ set scan_excluded {}
 # Placement
 # Setup slack that placement keeps in hand for the clock tree, hold buffers and routed wires (ps).
 set place_setup_margin 40
+# Global placement ends before setup repair, which has recovered up to 140 ps on the slice, so its slack
+# lies further from the routed figure (ps).
+set global_place_setup_margin 180
 set place_density 0.60
 
 # Picture
