@@ -69,7 +69,18 @@ $(1)-picture: $(BUILD)/$(1)/4_2_detail_place.stamp
 $(1)-check: $(BUILD)/$(1)/4_2_detail_place.stamp
 	@env $(call stage_env,$(1)) CHECK_DB=$(BUILD)/$(1)/4_2_detail_place.odb $(PNR) -exit scripts/check_floorplan.tcl
 
-.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-picture $(1)-check
+# Check the unplaced floorplan checkpoint, which has no chains yet, and stop unless the check fails there
+$(1)-check-bad: $(BUILD)/$(1)/2_floorplan.stamp
+	@env $(call stage_env,$(1)) CHECK_DB=$(BUILD)/$(1)/2_floorplan.odb $(PNR) -exit scripts/check_floorplan.tcl \
+	  > $(BUILD)/$(1)/logs/check_bad.log 2>&1; status=$$$$?; grep check_floorplan: $(BUILD)/$(1)/logs/check_bad.log; \
+	  tail -1 $(BUILD)/$(1)/logs/check_bad.log; \
+	  if [ $$$$status -ne 0 ] && tail -1 $(BUILD)/$(1)/logs/check_bad.log | grep -q '^CHECK FAIL'; then \
+	    echo "check_floorplan: failed on the unplaced floorplan, as it must"; \
+	  else \
+	    echo "check_floorplan: did not fail on the unplaced floorplan"; exit 1; \
+	  fi
+
+.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-picture $(1)-check $(1)-check-bad
 endef
 
 $(foreach level,$(PHYSICAL_LEVELS),$(eval $(call level_rules,$(level))))
@@ -93,5 +104,6 @@ floorplan: $(foreach level,$(PHYSICAL_LEVELS),$(level)-floorplan)
 place: $(foreach level,$(PHYSICAL_LEVELS),$(level)-place)
 picture: $(foreach level,$(PHYSICAL_LEVELS),$(level)-picture)
 check-floorplan: $(foreach level,$(PHYSICAL_LEVELS),$(level)-check)
+check-floorplan-bad: rob_slice-check-bad
 
-.PHONY: rob_slice-abstract floorplan place picture check-floorplan
+.PHONY: rob_slice-abstract floorplan place picture check-floorplan check-floorplan-bad

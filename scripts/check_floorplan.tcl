@@ -137,8 +137,14 @@ verdict pin_sides [expr {[llength $misplaced] == 0 && $unplanned == 0}] \
 # Check signal pins keep clear of supply wires on their layer
 set spacing [ord::microns_to_dbu 0.04]
 set strap_boxes [dict create]
+set supply_nets 0
 foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
+  set net [$block findNet $net]
+  if {$net eq "NULL"} {
+    continue
+  }
+  incr supply_nets
+  foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {![$wire isVia]} {
         dict lappend strap_boxes [[$wire getTechLayer] getName] [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
@@ -168,7 +174,8 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-verdict pin_clearance [expr {[llength $touching] == 0}] "[llength $touching] signal pins within 0.04 um of a supply wire [lrange $touching 0 4]"
+verdict pin_clearance [expr {$supply_nets == 2 && [llength $touching] == 0}] \
+  "$supply_nets supply nets, [llength $touching] signal pins within 0.04 um of a supply wire [lrange $touching 0 4]"
 
 # Check that the clock pin stands at the middle of its stretch
 foreach port $middle_ports {
@@ -400,7 +407,7 @@ verdict scan_chains [expr {[llength $broken] == 0 && $missing == 0}] \
 
 # Verdict
 if {$failures > 0} {
-  puts "check_floorplan: $level FAILED, $failures checks"
+  puts "CHECK FAIL floorplan_$level $failures"
   exit 1
 }
-puts "check_floorplan: $level passed"
+puts "CHECK PASS floorplan_$level 0"
