@@ -55,8 +55,10 @@ set pin_plan {
 # Power grid
 # M7 straps cross the slices north and south and take a fifth of the M7 tracks. M8 and M9 carry power only.
 # M5 straps in the spine and bands are twice as dense as in a slice, and M6 keeps the slice's pitch to
-# leave the spine its east-west tracks. With 60 mW a slice, the top's cells at an activity of 0.2 and every
-# M9 strap a source, the drop came to 1.5% (2.4% with M5, M7, M8 and M9 at twice these pitches).
+# leave the spine its east-west tracks. With 60 mW a slice, the top's cells at an input activity of 0.2 and
+# every M9 strap a source, the static drop on the placed top stays under 1.1% at 99.9% of the cell pins
+# (2.5% with M5, M7, M8 and M9 at twice these pitches). The worst, 2.5 to 2.8%, falls on a few XOR gates
+# whose propagated activity lies far above a workload's, which sign-off's own activity will settle.
 # The M6 to M7 and M8 to M9 cut pitches keep the stacked vias within the via spacing rules.
 set rail_layers {M1 M2}
 set rail_width 0.018
