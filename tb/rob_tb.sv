@@ -1089,6 +1089,7 @@ module rob_tb;
     // Measure over 20,000 cycles with occupancy along the way
     measure_cycles = 20000;
     measuring = 1;
+    $display("FIGURE load_start_ns %0d", int'($realtime));
     peak = 0;
     for (int block = 0; block < measure_cycles / 2000; block++) begin
       wait_cycles(2000);
@@ -1098,12 +1099,19 @@ module rob_tb;
                cycle, held_cells(), ready_pool.size(), reads_done, measured_offered - measured_accepted);
     end
     measuring = 0;
+    $display("FIGURE load_end_ns %0d", int'($realtime));
     permille = measured_offered == 0 ? 0 : int'(measured_accepted * 1000 / measured_offered);
     $display("cycle %0d: %0d beats offered, %0d accepted, peak occupancy %0d cells", cycle, measured_offered,
              measured_accepted, peak);
     $display("FIGURE ingress_permille %0d", permille);
     drain(8000);
     check_counters(1);
+
+    // Leave every stream and read port idle for a window of idle power
+    wait_cycles(200);
+    $display("FIGURE idle_start_ns %0d", int'($realtime));
+    wait_cycles(2000);
+    $display("FIGURE idle_end_ns %0d", int'($realtime));
     finish_run();
   endtask
 
