@@ -784,7 +784,7 @@ module rob_top (
 
     logic        descriptor_in_valid;
     logic [47:0] descriptor_in_data;
-    logic [1:0]  credit_stage;
+    logic [2:0]  credit_stage;
 
     rob_delay #(
       .WIDTH  (BANKS),
@@ -842,13 +842,13 @@ module rob_top (
     // Return each credit two cycles behind its wake
     always_ff @(posedge clk) begin
       if (!east_reset_n) begin
-        credit_stage <= 2'b00;
+        credit_stage <= 3'b000;
       end else begin
-        credit_stage <= {credit_stage[0], descriptor_pop[slice]};
+        credit_stage <= {credit_stage[1:0], descriptor_pop[slice]};
       end
     end
 
-    assign slice_descriptor_credit[slice] = credit_stage[1];
+    assign slice_descriptor_credit[slice] = credit_stage[2];
     assign credit_pipe_busy[slice] = descriptor_pop[slice] || |credit_stage;
   end
 
