@@ -199,6 +199,8 @@ switch $level {
       -core_area [list 0 0 $die_width $die_height] -site $place_site
     source $platform_dir/openRoad/make_tracks.tcl
 
+    set spine_middle [expr {($slice_height + $die_height - $north_strip - $slice_height) / 2.0}]
+
     # Place the bottom row upright and the top row mirrored, so that both pin edges face the spine
     set index 0
     foreach name $slices {
@@ -268,8 +270,6 @@ foreach bterm [$block getBTerms] {
 set assigned [dict create]
 foreach edge_plan $pin_plan {
   lassign $edge_plan edge from to groups
-  set from [expr $from]
-  set to [expr $to]
   set names {}
   foreach group $groups {
     foreach pattern $group {
@@ -297,6 +297,9 @@ foreach edge_plan $pin_plan {
   set names [concat [lrange $names 0 [expr {$half - 1}]] $middle [lrange $names $half end]]
 
   # Spread the stretch evenly and alternate the layers
+  set pin_count [llength $names]
+  set from [expr $from]
+  set to [expr $to]
   set die [$block getDieArea]
   if {$edge in {north south}} {
     set length [ord::dbu_to_microns [$die dx]]

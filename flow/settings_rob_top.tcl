@@ -36,11 +36,13 @@ set clock_layer M7
 set pin_corner_margin 1.0
 # Pins keep this far from the supply straps of their layer (um).
 set strap_clearance 0.13
+# Ingress, read and descriptor pins stand at 0.15 um, centred on the spine, because their registers sit
+# in the spine and the bands beside it. Spread over the whole edge, the corner pins lay 200 um from them.
 set pin_plan {
-  {west 0 {$die_height} {
+  {west {$spine_middle - 0.075 * $pin_count} {$spine_middle + 0.075 * $pin_count} {
     {ingress0_*} {ingress1_*} {ingress2_*} {ingress3_*} {ingress4_*} {ingress5_*}
   }}
-  {east 0 {$die_height} {
+  {east {$spine_middle - 0.075 * $pin_count} {$spine_middle + 0.075 * $pin_count} {
     {descriptor0_*} {descriptor1_*} {descriptor2_*}
     {read0_*} {read1_*} {read2_*}
     {descriptor3_*} {descriptor4_*} {descriptor5_*}
