@@ -12,8 +12,8 @@ Cell counts
 Cells are standard cells without the SRAMs. Slack is the worst setup slack against the clock by the estimate of
 the layout that synthesis makes, with wires, buffers and the clock tree. The unbuffered slack times the same
 netlist with ideal clocks and fan-out wires before any buffering, and is the pessimistic bound. Synthesis gives
-no total negative slack by its estimate, so the table of runs leaves that column empty, and its area counts cells
-and SRAMs together.
+no total negative slack by its estimate, so the table of runs leaves that column empty. Its area counts the cells
+and, in a slice, the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -54,10 +54,23 @@ and SRAMs together.
      - 5.5%
      - +24
      - -68.4
+   * - ``rob_top``
+     - 0d3e1f0
+     - 77,668
+     - 23,516
+     - 2,471
+     - 12,926
+     - 7.1%
+     - -26
+     - -214.4
 
-Six slices and the top come to 6 x 35,836 + 90,725 = 305,741 cells, against the planned 6 x 47,000 + 34,000 =
-316,000. The split is far from the plan. A slice is 76% of its estimate, so the slice's 21 SRAMs (13,071 um2)
-and 5,577 um2 of cells fill 18,650 um2, close to the plan's 19,840 um2 at 62% utilization. The top is 2.7 times
+At 0d3e1f0 the top reads the slice's timing views from its first placement, so paths into and out of the
+slices are timed, and its RTL has a smaller crossbar and read return. Its slack is that of a timing of the whole
+design with ideal clocks, which is lower than the estimate with clock trees (+47 ps).
+
+Six slices and the top come to 6 x 35,836 + 90,725 = 305,741 cells at the first synthesis, and
+6 x 35,836 + 77,668 = 292,684 at 0d3e1f0, against the planned 6 x 47,000 + 34,000 = 316,000. The split is far from the plan. A slice is 76% of its estimate, so the slice's 21 SRAMs (13,071 um2)
+and 5,577 um2 of cells fill 18,650 um2, close to the plan's 19,840 um2 at 62% utilization. The top is 2.3 to 2.7 times
 its estimate of 34,000 cells and above its size limit of 68,000 cells. Most of it is registers: the ingress
 lanes (5,742 flops), read ports (4,632), crossbar (4,428), east spine and descriptor FIFOs (3,972) and the
 control unit (2,915). Sign-off's size check allows the synthesized netlist 1.5 times the limit, so the top
@@ -128,6 +141,10 @@ Worst paths
      - ``u_link_network.done_count[1][3]``
      - latest path by the estimate
    * - ``rob_top``
+     - ``u_link_network.buffer_read[5][1]``
+     - ``u_link_network.buffer_read[3][1]``
+     - latest path at 0d3e1f0, 26 ps short
+   * - ``rob_top``
      - ``g_read[2].u_port.g_return[2].data[173]``
      - ``g_read[2].u_port.event_corrected``
      - SEC-DED decode of 288 bits into the event in one cycle
@@ -143,10 +160,14 @@ Worst paths
 Not checked
 -----------
 
-The netlists were not proved equal to the RTL. Paths into and out of the slices are not timed at the top, where
-the black box's outputs are taken to arrive at 0.4 of the period, and the top's scan outputs from the slices show
-as its latest port paths for that reason. Hold is not timed in synthesis. The SRAM timing rests on their
+The slice netlist of 50de1e8 (35,836 cells) was proved equal to its RTL in 24 s, and a copy with one AND2
+changed to an OR2 was seen to fail. The top's netlists were not proved: the first attempt ran out of its 25-minute
+budget without a relation between the registers, because its inner stages named the slices without defining them. At 8df1ad8 the paths into and out of the slices are not timed at the top, where the black box's outputs
+are taken to arrive at 0.4 of the period, and the top's scan outputs from the slices show as its latest port
+paths for that reason. Hold is not timed in synthesis. The SRAM timing rests on their
 typical-only views, so every SRAM path here is an estimate.
 
-Early sign-off ran on the slice's netlist and passed its sdc, constrained and exceptions checks in both modes,
-once the slice's configuration gave its derived port budgets (0.5 ns each way in functional mode, 2 ns in shift).
+Early sign-off passed its sdc, constrained and exceptions checks in both modes on the slice's netlist and on its
+placed layout with stitched chains, once the slice's configuration gave its derived port budgets (0.5 ns each way
+in functional mode, 2 ns in shift). It passed the same checks on the top's netlist with the slice's views, once the
+top's configuration gave its scan ports the functional budgets of the constraints (0.4 ns in, 0.45 ns out).
