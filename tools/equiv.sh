@@ -36,6 +36,13 @@ gatesyn ref --top "$level" "${lib_args[@]}" "${box_args[@]}" -o "$work/in/ref.v"
 cp "$netlist" "$work/in/net.v"
 cp -r "$hints" "$work/in/hints"
 
+# Give the inner stages the slices' ports, which they name but do not define
+if [[ $level == rob_top ]]; then
+  for stage in "$work/in/hints"/*.v; do
+    cat "$work/in/ref.v.boxes" >> "$stage"
+  done
+fi
+
 # Write the job
 lib_list=$(printf "'%s', " "${libs[@]}")
 {
