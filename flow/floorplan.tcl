@@ -114,7 +114,7 @@ switch $level {
       error "floorplan: [llength $engine_macros] engine SRAMs, [llength $engine_sram_order] roles"
     }
 
-    # Size the slots; even slots are mirrored and face a channel on their east
+    # Size the slots, with even slots mirrored to face a channel on their east
     set slot_count 0
     foreach members $rows {
       set slot_count [expr {max($slot_count, [llength $members])}]
