@@ -5,7 +5,6 @@ BUILD ?= build
 TECH_DIR ?= $(BUILD)/tech
 OPENROAD ?= openroad
 PHYSICAL_LEVELS = rob_slice rob_top
-SLICE_VIEWS = $(BUILD)/rob_slice/abstract
 ABSTRACT_CORNERS = SS TT FF
 # Placement holds the scan enable off in the functional constraints. The scan inputs of the flops are timed
 # either way, and a free enable would time the top's tree of 23,000 loads from the north edge at the core clock.
