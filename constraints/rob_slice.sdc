@@ -85,3 +85,12 @@ set_input_delay {*}$core_clock -max $spine_share $slice_inputs
 set_input_delay {*}$core_clock -min 0 $slice_inputs
 set_output_delay {*}$core_clock -max $spine_share $slice_outputs
 set_output_delay {*}$core_clock -min 0 $slice_outputs
+
+# Scan ports in functional mode
+# With scan_en held at 0 every scan flop takes its functional input, so nothing that enters at scan_in
+# reaches a register, and scan_out carries no functional value. Their paths exist only in shift mode,
+# where they are timed against the shift budgets.
+if {$mode eq "func"} {
+  set_false_path -from [get_ports {scan_in[*]}]
+  set_false_path -to [get_ports {scan_out[*]}]
+}

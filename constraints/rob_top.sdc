@@ -152,3 +152,12 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks fabric_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks clk]
+
+# Scan ports in functional mode
+# With scan_en held at 0 every scan flop takes its functional input, so nothing that enters at scan_in
+# reaches a register, and scan_out carries no functional value. Their paths exist only in shift mode,
+# where they are timed against the shift budgets.
+if {$mode eq "func"} {
+  set_false_path -from [get_ports {scan_in[*]}]
+  set_false_path -to [get_ports {scan_out[*]}]
+}
