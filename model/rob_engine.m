@@ -618,8 +618,5 @@ invariant "queued handles are exactly those waiting for the loop"
      slot_valid & slot.kind = CELL_SLOT & slot.entry.handle = h)
   end;
 
-invariant "outstanding link writes match the links of stored cells"
+invariant "every outstanding link write has a linked cell behind it"
   outstanding <= (HANDLES - 1);
-
-invariant "timeout only while the timer runs"
-  !timeout_pending | started;

@@ -825,7 +825,3 @@ assume "sender keeps up with the window"
     distance(sender[s][k].sequence, release[s]) < 2*WINDOW |
     distance(sender[s][k].sequence, release[s]) >= SEQUENCES - WINDOW
   end end;
-
--- Deadlock
-invariant "every cell can be drained" true |
-  forall h: handle_t do owner[h] = FREE | owner[h] = POOLED end;
