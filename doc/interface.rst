@@ -20,7 +20,8 @@ Formats
    * - cell
      - two beats, the first beat in data bits ``[127:0]`` and the second in ``[255:128]``
    * - stored cell
-     - four 72-bit words, each 64 data bits and 8 SEC-DED check bits
+     - four 72-bit words, each 64 data bits and 8 SEC-DED check bits; the bit order of both codes is given in
+       "Protocol models", section "Reference model"
    * - header
      - ``[11:0]`` sequence, ``[16:12]`` cell index, ``[17]`` last, ``[22:18]`` byte count minus one,
        ``[25:23]`` stream, ``[31:26]`` SEC-DED check bits
@@ -401,8 +402,10 @@ credit counts below when its reset ends, and a credit output is a one-cycle puls
        cell ``request_handle`` (``request_free`` high); 4 credits
    * - link acknowledgement
      - ``link_ack``
-     - one pulse for each link write of this engine that has reached its next-handle SRAM, in the order the
-       engine issued them
+     - one pulse for each link write of this engine that has reached its next-handle SRAM, in any order. The
+       top delivers each engine's link writes to the banks in the order the engine issued them, so once the
+       engine has counted as many acknowledgements as it had issued link writes, every one of those is in its
+       next-handle SRAM or in its bank's link queue, where a read finds it
    * - descriptor
      - ``descriptor_valid``, ``descriptor_data``; ``descriptor_credit``
      - 8 credits, one for each entry of the east-edge descriptor FIFO
