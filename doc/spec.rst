@@ -690,7 +690,7 @@ that a state does not expect as an error. It checks handle ownership (free, pool
 read sees its cell and its link, release in sequence, and freedom from deadlock. The second model follows the
 context loop of the engine cycle by cycle with its tables (context, bitmap, complete flags, staging, release pointer,
 epoch counters) and only the stalls and bypasses stated here. What the models found, what their writer decided
-and what each leaves out are recorded in Piapiac-ROB protocol models, and each counterexample is a case of the
+and what each leaves out are recorded in "Protocol models", and each counterexample is a case of the
 ``protocol`` run. ``make model`` runs them outside CI.
 
 Reference model
