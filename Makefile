@@ -69,7 +69,7 @@ synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 
 # Equivalence of the synthesized netlists with the RTL
 $(BUILD)/%/1_synth.equiv: $(BUILD)/%/1_synth.v tools/equiv.sh
-	$(call equiv_command,$*,$<,$(BUILD)/$*/1_synth_hints,$(BUILD)/$*/equiv_synth,$(RTL))
+	$(call equiv_command,$*,$<,$(BUILD)/$*/1_synth_hints,$(BUILD)/$*/1_synth_equiv,$(RTL))
 	touch $@
 
 .PHONY: equiv-synth
