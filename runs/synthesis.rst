@@ -161,8 +161,10 @@ Not checked
 -----------
 
 The slice netlist of 50de1e8 (35,836 cells) was proved equal to its RTL in 24 s, and a copy with one AND2
-changed to an OR2 was seen to fail. The top's netlists were not proved: the first attempt ran out of its 25-minute
-budget without a relation between the registers, because its inner stages named the slices without defining them. At 8df1ad8 the paths into and out of the slices are not timed at the top, where the black box's outputs
+changed to an OR2 was seen to fail. The top's first attempt ran out of its 25-minute budget without a relation between the
+registers, because the inner stages that guide the proof named the slices without defining them. With the slices'
+ports added to those stages, the top netlist of a528179 (77,376 cells, with the slice's views) was proved equal to
+its RTL in under a minute. At 8df1ad8 the paths into and out of the slices are not timed at the top, where the black box's outputs
 are taken to arrive at 0.4 of the period, and the top's scan outputs from the slices show as its latest port
 paths for that reason. Hold is not timed in synthesis. The SRAM timing rests on their
 typical-only views, so every SRAM path here is an estimate.
