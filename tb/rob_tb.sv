@@ -748,7 +748,9 @@ module rob_tb;
       accepted_beats[s]++;
       if (measuring)
         measured_accepted++;
-      if (lane_beat[s] == 0) begin
+      if (lane_beat[s] == 0 && lane_cell[s].lone) begin
+        lane_busy[s] = 0;
+      end else if (lane_beat[s] == 0) begin
         lane_beat[s] = 1;
       end else begin
         lane_busy[s] = 0;
@@ -1327,6 +1329,12 @@ module rob_tb;
 
     // Stream 3 stays idle throughout
     wait_lane_empty(0, 1000);
+    while (lane_refused[2] < 100 && cycle - phase_start < timeout_cycles)
+      wait_cycles(10);
+    $display("cycle %0d: stream 2 refused at %0d cells held", cycle, accepted_cells[2] - cells_read[2]);
+    if (accepted_cells[2] - cells_read[2] < QUOTA_RESET || accepted_cells[2] - cells_read[2] > QUOTA_RESET + 2)
+      fail($sformatf("stream 2 stopped at %0d cells held, its quota is %0d", accepted_cells[2] - cells_read[2],
+                     QUOTA_RESET));
     wait_cycles(timeout_cycles + 400 - (cycle - phase_start));
     late.closed = 1;
     queue_cell(0, start[0] + 8, 1, 0, 32, 0);
@@ -1648,6 +1656,19 @@ module rob_tb;
     reg_write(REG_CONTROL, 0);
     reg_write(REG_TIMEOUT, TIMEOUT_RESET);
     wait_config();
+
+    // Disable a stream in mid-traffic; it stops at a cell boundary and resumes on enable
+    reg_write(stream_register(2, REG_STREAM_CONTROL), 0);
+    wait_config();
+    wait_cycles(200);
+    if (lane_busy[2] && lane_refused[2] < 150)
+      fail("disabled stream 2 still takes beats");
+    else if (lane_busy[2] && lane_beat[2] != 0)
+      fail($sformatf("disabled stream 2 stopped between the two beats of a cell, refused for %0d cycles",
+                     lane_refused[2]));
+    reg_write(stream_register(2, REG_STREAM_CONTROL), 1);
+    wait_config();
+    wait_cycles(300);
     drain(6000);
     check_counters(1);
     finish_run();
@@ -1660,6 +1681,7 @@ module rob_tb;
     logic [31:0] value;
     logic [31:0] unused;
     bit resp;
+    stream_c state;
     int accepted_before;
     watchdog_cycles = 16000;
     power_on_reset();
@@ -1721,6 +1743,16 @@ module rob_tb;
     if (accepted_cells[0] == accepted_before)
       fail("stream 0 did not take its cell after the enable");
 
+    // A first beat without its second is discarded when the next beat carries another tag
+    begin
+      cell_t stray;
+      stray = make_cell(0, start[0] + 1, 1, 1, 21, 5);
+      stray.lone = 1;
+      state = streams[0];
+      state.lane_queue.push_back(stray);
+      void'(queue_segment(0, start[0] + 1, 2, 21));
+    end
+
     // Handles from before the reset are no longer stored
     foreach (old_handles[i])
       offer_stale(old_handles[i]);
@@ -1764,6 +1796,13 @@ module rob_tb;
     reg_expect(stream_register(0, REG_STREAM_CONTROL), 0, 32'h1, "STREAM_CONTROL after fabric reset");
     wait_config();
     wait_cycles(400);
+
+    // Every stream is now disabled and its lane stopped at a cell boundary
+    for (int s = 0; s < STREAMS; s++)
+      if (lane_busy[s] && lane_refused[s] < 300)
+        fail($sformatf("stream %0d still takes beats after the fabric reset", s));
+      else if (lane_busy[s] && lane_beat[s] != 0)
+        fail($sformatf("stream %0d stopped between the two beats of a cell after the fabric reset", s));
 
     // Reset in the middle of a counter read
     fork

@@ -55,6 +55,7 @@ package rob_tb_pkg;
     bit last;
     int bytes;
     int copy;
+    bit lone;
     logic [255:0] data;
   } cell_t;
 
@@ -96,6 +97,7 @@ package rob_tb_pkg;
     item.last = last;
     item.bytes = bytes;
     item.copy = copy;
+    item.lone = 0;
     item.data = cell_payload(stream, item.sequence_number, index, copy);
     return item;
   endfunction
