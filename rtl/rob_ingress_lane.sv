@@ -182,7 +182,8 @@ module rob_ingress_lane #(
     end
   end
 
-  // Judge the window for an arriving cell and for every stored entry each cycle
+  // Judge the window for an arriving cell and for every stored entry each cycle; a slot that a tag mismatch
+  // leaves empty keeps a judgement that no request reads
   logic [11:0] arriving_distance;
   logic        arriving_hold;
 
@@ -204,7 +205,7 @@ module rob_ingress_lane #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_hold[slot] <= 1'b0;
-      end else if (pair && tail == 1'(slot)) begin
+      end else if (beat_valid && first_valid && tail == 1'(slot)) begin
         slot_hold[slot] <= arriving_hold;
       end else begin
         slot_hold[slot] <= distance >= 12'd256 && distance < 12'd2048;
@@ -254,7 +255,8 @@ module rob_ingress_lane #(
     end
   end
 
-  // Expect the partner of a lone first beat next; it needs no token or quota of its own
+  // Expect the partner of a lone first beat next; it needs no token or quota of its own, and it is taken
+  // after the stream is disabled so that ingress stops at a cell boundary
   assign mid_cell = accepted ? !first_valid_next : first_valid_next;
 
   // At quota, take only a waiting beat of the segment at the release sequence, within the reserve
@@ -270,8 +272,8 @@ module rob_ingress_lane #(
       ingress_ready <= 1'b0;
       lane_waiting <= 1'b0;
     end else begin
-      ingress_ready <= enable && !release_tokens && (grant ? beats_kept <= 3'd6 : beats_kept <= 3'd4)
-                    && (mid_cell || (tokens_kept > 3'(cells_kept) && (below_quota || release_beat)));
+      ingress_ready <= !release_tokens && (grant ? beats_kept <= 3'd6 : beats_kept <= 3'd4)
+                    && (mid_cell || (enable && tokens_kept > 3'(cells_kept) && (below_quota || release_beat)));
       lane_waiting <= slot_valid[head] && slot_hold[head];
     end
   end

@@ -36,11 +36,14 @@ module rob_link_network #(
   localparam int BANK_COUNT = 6 * BANKS;
 
   // Input buffers, one an engine
-  logic [26:0]         buffer_slot [6][DEPTH];
-  logic [1:0]          buffer_read [6];
-  logic [1:0]          buffer_write [6];
-  logic [2:0]          buffer_count [6];
-  logic [3:0]          buffer_entry_valid [6];
+  logic [26:0]         store_slot [6][DEPTH-1];
+  logic [1:0]          store_read [6];
+  logic [1:0]          store_write [6];
+  logic [1:0]          store_count [6];
+  logic [DEPTH-2:0]    store_valid [6];
+  logic [26:0]         head_word [6];
+  logic [5:0]          head_loaded;
+  logic [5:0]          head_fresh;
   logic [5:0]          head_valid;
   logic [5:0]          head_free;
   logic [12:0]         head_handle [6];
@@ -73,56 +76,69 @@ module rob_link_network #(
   logic [6:0]            ack_pending [6];
   logic [5:0]            discard_ack;
 
-  logic [5:0]          arrived;
   logic [5:0]          wake_source;
   logic [5:0]          wake_register;
   logic [5:0]          wake_hold;
 
-  // Buffer engine requests
+  // Buffer engine requests behind a head register, so that routing starts from flops; an arrival goes
+  // straight to the head only while it is empty, which keeps the late pop off the store's write path
   for (genvar engine = 0; engine < 6; engine++) begin : g_buffer
+    logic [26:0] request_word;
+    logic        refill;
+    logic        from_store;
+    logic        bypass;
+    logic        store_in;
+
+    assign request_word = {request_free[engine], request_handle[13*engine +: 13], request_next[13*engine +: 13]};
+    assign refill = !head_loaded[engine] || pop[engine];
+    assign from_store = refill && store_count[engine] != 2'd0;
+    assign bypass = !head_loaded[engine] && store_count[engine] == 2'd0 && request_valid[engine];
+    assign store_in = request_valid[engine] && !bypass;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        buffer_read[engine] <= 2'd0;
-        buffer_write[engine] <= 2'd0;
-        buffer_count[engine] <= 3'd0;
-        buffer_entry_valid[engine] <= 4'd0;
+        head_loaded[engine] <= 1'b0;
+        head_fresh[engine] <= 1'b0;
+        store_read[engine] <= 2'd0;
+        store_write[engine] <= 2'd0;
+        store_count[engine] <= 2'd0;
+        store_valid[engine] <= '0;
       end else begin
-        if (request_valid[engine]) begin
-          buffer_write[engine] <= buffer_write[engine] + 2'd1;
+        if (refill) begin
+          head_loaded[engine] <= store_count[engine] != 2'd0 || bypass;
         end
-        if (pop[engine]) begin
-          buffer_read[engine] <= buffer_read[engine] + 2'd1;
+        head_fresh[engine] <= bypass;
+        if (from_store) begin
+          store_read[engine] <= store_read[engine] == 2'(DEPTH - 2) ? 2'd0 : store_read[engine] + 2'd1;
         end
-        buffer_count[engine] <= pop[engine] ? buffer_count[engine] + 3'(request_valid[engine]) - 3'd1
-                                            : buffer_count[engine] + 3'(request_valid[engine]);
-        for (int slot = 0; slot < DEPTH; slot++) begin
-          if (request_valid[engine] && int'(buffer_write[engine]) == slot) begin
-            buffer_entry_valid[engine][slot] <= 1'b1;
-          end else if (pop[engine] && int'(buffer_read[engine]) == slot) begin
-            buffer_entry_valid[engine][slot] <= 1'b0;
+        if (store_in) begin
+          store_write[engine] <= store_write[engine] == 2'(DEPTH - 2) ? 2'd0 : store_write[engine] + 2'd1;
+        end
+        store_count[engine] <= store_count[engine] + 2'(store_in) - 2'(from_store);
+        for (int slot = 0; slot < DEPTH - 1; slot++) begin
+          if (store_in && int'(store_write[engine]) == slot) begin
+            store_valid[engine][slot] <= 1'b1;
+          end else if (from_store && int'(store_read[engine]) == slot) begin
+            store_valid[engine][slot] <= 1'b0;
           end
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (request_valid[engine]) begin
-        buffer_slot[engine][buffer_write[engine]] <= {request_free[engine], request_handle[13*engine +: 13],
-                                                      request_next[13*engine +: 13]};
+      if (store_in) begin
+        store_slot[engine][store_write[engine]] <= request_word;
+      end
+      if (from_store) begin
+        head_word[engine] <= store_slot[engine][store_read[engine]];
+      end else if (bypass) begin
+        head_word[engine] <= request_word;
       end
     end
 
-    // Hold a request one cycle in the buffer, so that the wake leads it to the slice by two
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        arrived[engine] <= 1'b0;
-      end else begin
-        arrived[engine] <= request_valid[engine];
-      end
-    end
-
-    assign head_valid[engine] = buffer_count[engine] != 3'd0 && !(buffer_count[engine] == 3'd1 && arrived[engine]);
-    assign {head_free[engine], head_handle[engine], head_next[engine]} = buffer_slot[engine][buffer_read[engine]];
+    // Hold a request one cycle at the head, so that the wake leads it to the slice by two
+    assign head_valid[engine] = head_loaded[engine] && !head_fresh[engine];
+    assign {head_free[engine], head_handle[engine], head_next[engine]} = head_word[engine];
     assign head_routable[engine] = head_handle[engine][12:10] < 3'd6 && int'(head_handle[engine][9:8]) < BANKS;
     assign head_discard[engine] = head_valid[engine] && !head_routable[engine];
   end
@@ -314,12 +330,15 @@ module rob_link_network #(
           wake_source[request_handle[13*engine+10 +: 3]] = 1'b1;
         end
       end
-      if (buffer_count[engine] != 3'd0 || done_count[engine] != 5'd0 || ack_pending[engine] != 7'd0) begin
+      if (head_loaded[engine] || done_count[engine] != 5'd0 || ack_pending[engine] != 7'd0) begin
         wake_source[engine] = 1'b1;
       end
-      for (int slot = 0; slot < DEPTH; slot++) begin
-        if (buffer_entry_valid[engine][slot] && buffer_slot[engine][slot][25:23] < 3'd6) begin
-          wake_source[buffer_slot[engine][slot][25:23]] = 1'b1;
+      if (head_loaded[engine] && head_word[engine][25:23] < 3'd6) begin
+        wake_source[head_word[engine][25:23]] = 1'b1;
+      end
+      for (int slot = 0; slot < DEPTH - 1; slot++) begin
+        if (store_valid[engine][slot] && store_slot[engine][slot][25:23] < 3'd6) begin
+          wake_source[store_slot[engine][slot][25:23]] = 1'b1;
         end
       end
     end
