@@ -369,7 +369,9 @@ Resets
 A fabric reset returns the slave and every configuration register to its reset value. Once the reset ends, the
 reset values are copied to the core, which runs on its last configuration until then. A copy or snapshot that
 is in flight when the fabric reset arrives still completes, so neither side takes a word that is being
-changed. A transfer in the first cycle after the fabric reset is served as usual.
+changed. ``ahb_readyout`` is low while the fabric domain is in reset, which lasts until the second rising edge of
+``fabric_clk`` after ``fabric_rst_n`` rises; a transfer started in those cycles waits and is then served as
+usual.
 
 A core reset clears the counters and the core's copy of the configuration. The fabric keeps every
 configuration register except the stream enables, which read 0 from the time the slave sees the core domain

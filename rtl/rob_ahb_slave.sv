@@ -110,12 +110,14 @@ module rob_ahb_slave (
   assign commit = (phase == PHASE_IDLE) && write_pending;
 
   // Drive the data phase
+  // Ready is held low while the fabric domain is in reset, so that a transfer started in the cycles between
+  // fabric_rst_n rising and the synchronized release waits instead of being lost.
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
       phase <= PHASE_IDLE;
       write_pending <= 1'b0;
       access_word <= '0;
-      ahb_readyout <= 1'b1;
+      ahb_readyout <= 1'b0;
       ahb_resp <= 1'b0;
       ahb_rdata <= '0;
       snapshot_request <= 1'b0;
@@ -125,6 +127,7 @@ module rob_ahb_slave (
         PHASE_IDLE: begin
           write_pending <= 1'b0;
           ahb_resp <= 1'b0;
+          ahb_readyout <= 1'b1;
           if (transfer) begin
             access_word <= ahb_addr[11:2];
             if (core_word(ahb_addr[11:2]) && !core_up) begin
