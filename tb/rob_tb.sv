@@ -1701,8 +1701,14 @@ module rob_tb;
         old_handles.push_back(ready_pool[i].handle);
     for (int s = 0; s < STREAMS; s++)
       start[s] = (generator_next[s] + 1 + s) & 12'hFFF;
-    $display("cycle %0d: core reset in mid-traffic", cycle);
-    assert_core_reset();
+    $display("cycle %0d: core reset in mid-traffic, during a snapshot", cycle);
+    fork
+      begin
+        u_ahb.write(REG_SNAPSHOT, 1, resp);
+        $display("cycle %0d: SNAPSHOT write as the core entered reset answered %s", cycle, resp ? "ERROR" : "OKAY");
+      end
+      assert_core_reset();
+    join
     wait_cycles(8);
 
     // Core registers answer ERROR while the core is in reset
