@@ -17,10 +17,18 @@ foreach lib [concat $lib_files($corner) $macro_libs($corner)] {
 }
 read_db $::env(ABSTRACT_SOURCE)
 
+# Read the parasitics, extracted once the layout is routed
+source $platform_dir/setRC.tcl
+set spef [file rootname $::env(ABSTRACT_SOURCE)]_$corner.spef
+if {[file exists $spef]} {
+  read_spef $spef
+  set ::clock_tree_built 1
+} else {
+  estimate_parasitics -placement
+}
+
 # Read the constraints without drivers, which the model would count into every arc
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
 
 # Write the views
 file mkdir $build/abstract

@@ -22,7 +22,9 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set bank_pattern {bank[^0-9]*([0-9]+)}
 set engine_sram_order {context bitmap staging}
 set engine_slot 5
-set sram_row_pitch 42.0
+# Rows stand 0.288 um apart, six M4 tracks, because the lowest pin of a macro lies 48 nm above its edge, and
+# with rows abutted the router can't reach it without breaking spacing to the obstruction of the macro below.
+set sram_row_pitch 42.288
 
 # Pins
 set vertical_pin_layers {M3 M5}
@@ -64,9 +66,6 @@ set macro_grids {
   {sram {fakeram.*} 2.0 M4 M5}
 }
 
-# Routing
-set clock_bottom_layer M4
-
 # Scan
 set scan_enable_port scan_en
 set scan_in_port scan_in
@@ -85,6 +84,27 @@ set place_setup_margin 40
 # lies further from the routed figure (ps).
 set global_place_setup_margin 180
 set place_density 0.60
+
+# Clock tree
+set clock_port clk
+set clock_root_gate u_root_gate.u_icg
+set clock_wire_layer M5
+set clock_max_skew 30
+set sram_master_pattern {^fakeram}
+set sram_clock_pin clk
+# Setup slack that the stage keeps in hand for routing detours and coupling (ps).
+set cts_setup_margin 30
+# Hold slack kept at the fast corner, which a slice read flat in the top can lose in part (ps).
+set hold_margin 12
+set routed_hold_margin 10
+
+# Routing
+set clock_bottom_layer M4
+# Setup slack that global routing keeps in hand for the detailed router's layers and vias (ps).
+set global_route_setup_margin 25
+
+# Finishing
+set filler_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 
 # Picture
 set picture_density 0

@@ -83,8 +83,24 @@ set macro_grids {
   {slice {rob_slice} 0.0 M6 M7 0.078}
 }
 
+# Clock tree
+# The top has no root gate of its own. Its tree runs from the clock pin to the slices, whose timing views
+# give the latency inside them, and to the gates of the spine and bands.
+set clock_port clk
+set clock_root_gate ""
+set clock_wire_layer M5
+set clock_max_skew 30
+set sram_master_pattern {^fakeram}
+set sram_clock_pin clk
+# Setup slack that the stage keeps in hand for routing detours and coupling (ps).
+set cts_setup_margin 30
+set hold_margin 5
+set routed_hold_margin 0
+
 # Routing
 set clock_bottom_layer M4
+# Setup slack that global routing keeps in hand for the detailed router's layers and vias (ps).
+set global_route_setup_margin 25
 
 # Scan
 set scan_enable_port scan_en
@@ -104,6 +120,9 @@ set place_setup_margin 40
 # lies further from the routed figure (ps).
 set global_place_setup_margin 180
 set place_density 0.60
+
+# Finishing
+set filler_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 
 # Picture
 set picture_density 1
