@@ -106,8 +106,8 @@ if {$mode eq "func"} {
   set_output_delay {*}$fabric_clock -min 0 $ahb_outputs
 
   # Scan ports
-  # The chains do not shift in functional mode, but their ends stay timed at the host-side figures so
-  # that no endpoint is left open.
+  # Every port needs a delay in each mode, so the scan ports take the host-side figures here. The false
+  # paths at the end of the file then leave them untimed in functional mode.
   set_input_delay {*}$core_clock -max 400 $core_scan_inputs
   set_input_delay {*}$core_clock -min 0 $core_scan_inputs
   set_output_delay {*}$core_clock -max 450 $core_scan_outputs
