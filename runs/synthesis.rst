@@ -171,5 +171,7 @@ typical-only views, so every SRAM path here is an estimate.
 
 Early sign-off passed its sdc, constrained and exceptions checks in both modes on the slice's netlist and on its
 placed layout with stitched chains, once the slice's configuration gave its derived port budgets (0.5 ns each way
-in functional mode, 2 ns in shift). It passed the same checks on the top's netlist with the slice's views, once the
-top's configuration gave its scan ports the functional budgets of the constraints (0.4 ns in, 0.45 ns out).
+in functional mode, 2 ns in shift). It passed the same checks on the top's netlist with the slice's views and on the
+top's placed layout, once the constraints gave the scan ports false paths in functional mode beside their delays.
+Without those delays the scan ports fail the constrained check, and without the false paths they fail the sdc
+check, since the top's limits give no functional budget for them.
