@@ -11,6 +11,7 @@ NUM_THREADS ?= 4
 export NUM_THREADS
 
 include tools/tools.mk
+-include tools/checks.mk
 
 # Sources
 RTL = rtl/rob_pkg.sv $(filter-out rtl/rob_pkg.sv,$(sort $(wildcard rtl/*.sv)))
