@@ -2029,6 +2029,9 @@ module rob_tb;
     end else begin
       $display("rob_tb: %0d errors", errors);
       $display("BENCH FAIL");
+
+      // Give a failing exit status as well, for make
+      $error("testbench found %0d errors", errors);
     end
     $finish;
   endtask
