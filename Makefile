@@ -43,6 +43,9 @@ ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
 
+# Project checks
+include scripts/checks.mk
+
 # Synthesis
 # Synthesis aims this far inside each clock (ps), for the wires, hold buffers and scan muxes that layout adds.
 SYNTH_SETUP_MARGIN = 45
@@ -106,6 +109,13 @@ early_input = $(firstword $(wildcard $(BUILD)/$(1)/4_2_detail_place.def) $(BUILD
 signoff-early: synth
 	@for level in $(LEVELS); do test -f signoff/$$level.toml || { echo "signoff-early: signoff/$$level.toml is missing"; exit 1; }; done
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --early $(call early_input,$(level)) &&) true
+
+# Test command of every landing: sign-off's function checks on both levels, then the flow
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+.PHONY: test
+test:
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only $(SIGNOFF_CI_CHECKS) &&) true
+	$(MAKE) ci-flow
 
 # Flow as run on every landing
 .PHONY: ci-flow
