@@ -48,16 +48,15 @@ module rob_link_network #(
   logic [5:0]          head_free;
   logic [12:0]         head_handle [6];
   logic [12:0]         head_next [6];
-  logic [5:0]          head_routable;
+  logic [5:0]          head_target [6];
   logic [5:0]          head_discard;
 
   // Routing
-  logic [2:0]          link_pointer [6];
-  logic [2:0]          free_pointer [6];
+  logic [5:0]          link_mask [6];
+  logic [5:0]          free_mask [6];
   logic [5:0]          link_grant [6];
   logic [5:0]          free_grant [6];
   logic [2:0]          link_source [6];
-  logic [2:0]          free_source [6];
   logic [5:0]          link_request [6];
   logic [5:0]          free_request [6];
   logic [12:0]         link_handle [6];
@@ -89,7 +88,24 @@ module rob_link_network #(
     logic        bypass;
     logic        store_in;
 
+    logic [26:0] store_word;
+    logic [5:0]  store_target;
+    logic [5:0]  request_target;
+
     assign request_word = {request_free[engine], request_handle[13*engine +: 13], request_next[13*engine +: 13]};
+    assign store_word = store_slot[engine][store_read[engine]];
+
+    // Decode the slice of a request before it reaches the head; a handle outside the block has none
+    always_comb begin
+      store_target = '0;
+      request_target = '0;
+      if (int'(store_word[22:21]) < BANKS && store_word[25:23] < 3'd6) begin
+        store_target[store_word[25:23]] = 1'b1;
+      end
+      if (int'(request_word[22:21]) < BANKS && request_word[25:23] < 3'd6) begin
+        request_target[request_word[25:23]] = 1'b1;
+      end
+    end
     assign refill = !head_loaded[engine] || pop[engine];
     assign from_store = refill && store_count[engine] != 2'd0;
     assign bypass = !head_loaded[engine] && store_count[engine] == 2'd0 && request_valid[engine];
@@ -130,61 +146,68 @@ module rob_link_network #(
         store_slot[engine][store_write[engine]] <= request_word;
       end
       if (from_store) begin
-        head_word[engine] <= store_slot[engine][store_read[engine]];
+        head_word[engine] <= store_word;
+        head_target[engine] <= store_target;
       end else if (bypass) begin
         head_word[engine] <= request_word;
+        head_target[engine] <= request_target;
       end
     end
 
     // Hold a request one cycle at the head, so that the wake leads it to the slice by two
     assign head_valid[engine] = head_loaded[engine] && !head_fresh[engine];
     assign {head_free[engine], head_handle[engine], head_next[engine]} = head_word[engine];
-    assign head_routable[engine] = head_handle[engine][12:10] < 3'd6 && int'(head_handle[engine][9:8]) < BANKS;
-    assign head_discard[engine] = head_valid[engine] && !head_routable[engine];
+    assign head_discard[engine] = head_valid[engine] && head_target[engine] == '0;
   end
 
   // Sort every head into a link write or a free for its slice
   always_comb begin
     for (int engine = 0; engine < 6; engine++) begin
       logic credit_ok;
-      credit_ok = bank_credit[(int'(head_handle[engine][12:10]) * BANKS + int'(head_handle[engine][9:8])) % BANK_COUNT];
+      credit_ok = 1'b0;
+      for (int slice = 0; slice < 6; slice++) begin
+        credit_ok = credit_ok || (head_target[engine][slice]
+                                  && bank_credit[(slice * BANKS + int'(head_handle[engine][9:8])) % BANK_COUNT]);
+      end
       for (int slice = 0; slice < 6; slice++) begin
         logic aimed;
-        aimed = head_valid[engine] && head_routable[engine] && int'(head_handle[engine][12:10]) == slice;
+        aimed = head_valid[engine] && head_target[engine][slice];
         link_request[slice][engine] = aimed && !head_free[engine] && credit_ok;
         free_request[slice][engine] = aimed && head_free[engine];
       end
     end
   end
 
-  // Pick one of each for every slice, rotating over the engines
+  // Pick one of each for every slice, first from the engines above the last one served
+  function automatic logic [5:0] lowest(input logic [5:0] bits);
+    return bits & (~bits + 6'd1);
+  endfunction
+
+  function automatic logic [5:0] above(input logic [5:0] grant);
+    logic [5:0] mask;
+    mask[0] = 1'b0;
+    for (int index = 1; index < 6; index++) begin
+      mask[index] = mask[index-1] || grant[index-1];
+    end
+    return mask;
+  endfunction
+
   always_comb begin
     for (int slice = 0; slice < 6; slice++) begin
-      logic link_found;
-      logic free_found;
-      link_found = 1'b0;
-      free_found = 1'b0;
-      link_grant[slice] = '0;
-      free_grant[slice] = '0;
+      logic [5:0] link_masked;
+      logic [5:0] free_masked;
+      link_masked = link_request[slice] & link_mask[slice];
+      free_masked = free_request[slice] & free_mask[slice];
+      link_grant[slice] = link_masked != '0 ? lowest(link_masked) : lowest(link_request[slice]);
+      free_grant[slice] = free_masked != '0 ? lowest(free_masked) : lowest(free_request[slice]);
+      link_send[slice] = |link_request[slice];
+      free_send[slice] = |free_request[slice];
       link_source[slice] = 3'd0;
-      free_source[slice] = 3'd0;
-      for (int offset = 0; offset < 6; offset++) begin
-        logic [2:0] engine;
-        engine = 3'((int'(link_pointer[slice]) + offset) % 6);
-        if (!link_found && link_request[slice][engine]) begin
-          link_found = 1'b1;
-          link_grant[slice][engine] = 1'b1;
-          link_source[slice] = engine;
-        end
-        engine = 3'((int'(free_pointer[slice]) + offset) % 6);
-        if (!free_found && free_request[slice][engine]) begin
-          free_found = 1'b1;
-          free_grant[slice][engine] = 1'b1;
-          free_source[slice] = engine;
+      for (int engine = 0; engine < 6; engine++) begin
+        if (link_grant[slice][engine]) begin
+          link_source[slice] = 3'(engine);
         end
       end
-      link_send[slice] = link_found;
-      free_send[slice] = free_found;
     end
   end
 
@@ -215,16 +238,16 @@ module rob_link_network #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int slice = 0; slice < 6; slice++) begin
-        link_pointer[slice] <= 3'd0;
-        free_pointer[slice] <= 3'd0;
+        link_mask[slice] <= '0;
+        free_mask[slice] <= '0;
       end
     end else begin
       for (int slice = 0; slice < 6; slice++) begin
         if (link_send[slice]) begin
-          link_pointer[slice] <= link_source[slice] == 3'd5 ? 3'd0 : link_source[slice] + 3'd1;
+          link_mask[slice] <= above(link_grant[slice]);
         end
         if (free_send[slice]) begin
-          free_pointer[slice] <= free_source[slice] == 3'd5 ? 3'd0 : free_source[slice] + 3'd1;
+          free_mask[slice] <= above(free_grant[slice]);
         end
       end
     end
