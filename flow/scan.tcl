@@ -187,7 +187,7 @@ proc scan_stitch_chains {block chain_plan in_port out_port band direction sync_f
       set old [$out_bterm getNet]
       if {$old ne "NULL"} {
         $out_bterm disconnect
-        scan_remove_ties $old
+        scan_remove_dangling $old
       }
       $out_bterm connect $net
 
@@ -231,5 +231,39 @@ proc scan_remove_ties {net} {
       odb::dbInst_destroy $tie
     }
     odb::dbNet_destroy $net
+  }
+}
+
+# Remove the buffers and ties that drove a scan output before stitching and now drive nothing, so that
+# a netlist written later has one driver on each scan output
+proc scan_remove_dangling {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  set inputs {}
+  foreach inst $drivers {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master] && ![string match TIE* $master]} {
+      return
+    }
+  }
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    scan_remove_dangling $input
   }
 }
