@@ -79,8 +79,9 @@ module rob_link_network #(
   logic [5:0]          wake_register;
   logic [5:0]          wake_hold;
 
-  // Buffer engine requests behind a head register, so that routing starts from flops; an arrival goes
-  // straight to the head only while it is empty, which keeps the late pop off the store's write path
+  // Buffer engine requests behind a head register, so that routing starts from flops. The head refills in
+  // the cycle after it leaves, which keeps the late pop off every data path and still serves an engine at
+  // its own rate of a request every two cycles
   for (genvar engine = 0; engine < 6; engine++) begin : g_buffer
     logic [26:0] request_word;
     logic        refill;
@@ -106,7 +107,7 @@ module rob_link_network #(
         request_target[request_word[25:23]] = 1'b1;
       end
     end
-    assign refill = !head_loaded[engine] || pop[engine];
+    assign refill = !head_loaded[engine];
     assign from_store = refill && store_count[engine] != 2'd0;
     assign bypass = !head_loaded[engine] && store_count[engine] == 2'd0 && request_valid[engine];
     assign store_in = request_valid[engine] && !bypass;
@@ -120,9 +121,7 @@ module rob_link_network #(
         store_count[engine] <= 2'd0;
         store_valid[engine] <= '0;
       end else begin
-        if (refill) begin
-          head_loaded[engine] <= store_count[engine] != 2'd0 || bypass;
-        end
+        head_loaded[engine] <= refill ? store_count[engine] != 2'd0 || bypass : !pop[engine];
         head_fresh[engine] <= bypass;
         if (from_store) begin
           store_read[engine] <= store_read[engine] == 2'(DEPTH - 2) ? 2'd0 : store_read[engine] + 2'd1;
