@@ -459,9 +459,11 @@ module rob_tb;
     where = $sformatf("port %0d read of 0x%04h", r, request.handle);
     if ($isunknown(resp_status[r]))
       fail($sformatf("%s returned an unknown status", where));
-    if (cycle - request.accept_cycle > latency_max)
-      latency_max = cycle - request.accept_cycle;
-    latency_sum += cycle - request.accept_cycle;
+    // Count from the edge that takes the request to the edge that launches the response, one before the
+    // edge at which the host takes it
+    if (cycle - request.accept_cycle - 1 > latency_max)
+      latency_max = cycle - request.accept_cycle - 1;
+    latency_sum += cycle - request.accept_cycle - 1;
     latency_count++;
     if (request.expect_not_stored) begin
       stale_checks++;
