@@ -1,5 +1,5 @@
 #!/bin/bash
-# Equivalence of a synthesized netlist with the RTL
+# Equivalence of a netlist with the RTL
 set -euo pipefail
 
 level=$1
@@ -9,6 +9,12 @@ work=$4
 tech_mk=$5
 shift 5
 rtl=("$@")
+
+# A scan-stitched netlist names its held inputs (EQUIV_HOLD, NAME=VALUE ..) and the scan outputs that the
+# reference lacks (EQUIV_REMOVE_PORTS)
+hold=(${EQUIV_HOLD:-})
+remove_ports=(${EQUIV_REMOVE_PORTS:-})
+budget=${EQUIV_BUDGET_S:-1500}
 
 # Work in the real folder with the inputs one folder below, since the checker refuses links and its own folder
 mkdir -p "$work"
@@ -30,10 +36,42 @@ if [[ $level == rob_top ]]; then
   box_args=(--blackbox rob_slice)
   clocks="'clk', 'fabric_clk'"
 fi
+remove_args=()
+for port in "${remove_ports[@]}"; do
+  remove_args+=(--remove-port "$port")
+done
 echo "equiv: $level reference from ${#rtl[@]} sources"
-gatesyn ref --top "$level" "${lib_args[@]}" "${box_args[@]}" -o "$work/in/ref.v" --findings "$work/in/findings.txt" "${rtl[@]}" \
-  > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
-cp "$netlist" "$work/in/net.v"
+gatesyn ref --top "$level" "${lib_args[@]}" "${box_args[@]}" "${remove_args[@]}" -o "$work/in/ref.v" \
+  --findings "$work/in/findings.txt" "${rtl[@]}" > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
+
+# Copy the netlist, with the removed ports turned into wires of its top module
+python3 - "$netlist" "$work/in/net.v" "$level" "${remove_ports[@]}" <<'PYTHON'
+import re
+import sys
+
+source, target, top, ports = sys.argv[1], sys.argv[2], sys.argv[3], set(sys.argv[4:])
+text = open(source).read()
+if ports:
+    start = re.search(r"^module\s+" + re.escape(top) + r"\s*\(", text, re.M)
+    if start is None:
+        sys.exit(f"equiv: no module {top} in {source}")
+    header_end = text.index(");", start.end())
+    names = [name.strip() for name in text[start.end():header_end].split(",")]
+    missing = ports - set(names)
+    if missing:
+        sys.exit(f"equiv: {source} has no port {' '.join(sorted(missing))}")
+    kept = ",\n    ".join(name for name in names if name not in ports)
+    body_end = text.index("endmodule", header_end)
+    body = text[header_end:body_end]
+    for port in ports:
+        body, count = re.subn(r"^(\s*)output(\s+(\[[^\]]*\]\s*)?)" + re.escape(port) + r"\s*;",
+                              r"\1wire\2" + port + ";", body, count=1, flags=re.M)
+        if count != 1:
+            sys.exit(f"equiv: no output declaration of {port} in {source}")
+    text = text[:start.end()] + kept + body + text[body_end:]
+    print(f"equiv: removed {' '.join(sorted(ports))} from the netlist's ports")
+open(target, "w").write(text)
+PYTHON
 cp -r "$hints" "$work/in/hints"
 
 # Give the inner stages the slices' ports, which they name but do not define
@@ -58,8 +96,12 @@ lib_list=$(printf "'%s', " "${libs[@]}")
   echo "clock_gates: as_enables"
   echo "golden_x: dont_care"
   echo "hints: ['in/hints']"
-  echo "budget_wall_s: 1500"
+  echo "budget_wall_s: $budget"
   echo "threads: ${NUM_THREADS:-4}"
+  if [[ ${#hold[@]} -gt 0 ]]; then
+    constants=$(printf "%s, " "${hold[@]/=/: }")
+    echo "constants: {${constants%, }}"
+  fi
   if [[ $level == rob_top ]]; then
     # The two clocks meet only in the synchronizers, whose crossings the sign-off crossing check covers
     echo "control_rule: off"
@@ -73,7 +115,8 @@ lib_list=$(printf "'%s', " "${libs[@]}")
 echo "equiv: $level proving $netlist"
 cd "$work"
 status=0
-eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$?
+# Stop it at the budget and a margin beyond, in case the search overruns its own limit
+timeout --kill-after=30 $((budget + 300)) eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$?
 grep -o 'Verdict: .*' eqcheck.log | cut -c1-200 || true
 if [[ $status -ne 0 ]]; then
   echo "equiv: $level not proved (exit $status), see $work/eqcheck.log"
