@@ -168,8 +168,8 @@ proc scan_stitch_chains {block chain_plan in_port out_port band direction sync_f
         set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
       }
 
-      # Connect scan_in, each QN to the next SI, and the last QN to scan_out
-      set net [port_net $block "$in_port\[$chain\]"]
+      # Connect scan_in through a buffer at its pin, each QN to the next SI, and the last QN to scan_out
+      set net [scan_input_buffer $block "$in_port\[$chain\]"]
       foreach inst $members {
         set scan_in [$inst findITerm SI]
         if {[$scan_in getNet] ne "NULL"} {
@@ -266,4 +266,20 @@ proc scan_remove_dangling {net} {
   foreach input [lsort -unique $inputs] {
     scan_remove_dangling $input
   }
+}
+
+# Put a buffer between a scan input and its chain, placed at the pin, since ports are buffered before the
+# chains exist
+proc scan_input_buffer {block port} {
+  set port_net [port_net $block $port]
+  set master [[$block getDataBase] findMaster BUFx2_ASAP7_75t_L]
+  set name [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+  set net [odb::dbNet_create $block "${name}_buffered"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $net
 }
