@@ -173,6 +173,9 @@ module rob_tb;
 
   // Core reset state as the bench sees it
   bit checks_armed = 0;
+  bit scramble_idle_inputs = 1;
+  logic ingress_ready_early [STREAMS];
+  logic read_ready_early [PORTS];
   int reset_low_cycles = 0;
   bit core_in_reset = 1;
   bit response_ignore = 1;
@@ -618,6 +621,12 @@ module rob_tb;
     int used_banks [PORTS];
     int outstanding_total;
 
+    // Note each ready before the inputs change, since every ready comes from a register
+    for (int s = 0; s < STREAMS; s++)
+      ingress_ready_early[s] = ingress_ready[s];
+    for (int r = 0; r < PORTS; r++)
+      read_ready_early[r] = read_ready[r];
+
     // Ingress lanes
     for (int s = 0; s < STREAMS; s++) begin
       stream_c state;
@@ -636,6 +645,9 @@ module rob_tb;
       if (lane_busy[s]) begin
         ingress_data[s] = lane_beat[s] == 0 ? lane_cell[s].data[127:0] : lane_cell[s].data[255:128];
         ingress_tag[s] = make_tag(lane_cell[s].sequence_number, lane_cell[s].index, lane_cell[s].last, lane_cell[s].bytes);
+      end else if (scramble_idle_inputs) begin
+        ingress_data[s] = {$urandom(), $urandom(), $urandom(), $urandom()};
+        ingress_tag[s] = 24'($urandom());
       end else begin
         ingress_data[s] = '0;
         ingress_tag[s] = '0;
@@ -690,7 +702,7 @@ module rob_tb;
     end
     for (int r = 0; r < PORTS; r++) begin
       read_valid[r] = port_has[r];
-      read_handle[r] = port_has[r] ? 13'(port_current[r].handle) : 13'h0;
+      read_handle[r] = port_has[r] ? 13'(port_current[r].handle) : scramble_idle_inputs ? 13'($urandom()) : 13'h0;
     end
 
     // Count cycles with two or three ports asking for one bank
@@ -716,6 +728,15 @@ module rob_tb;
         if ($isunknown(read_ready[r]) || $isunknown(resp_valid[r]))
           fail($sformatf("read port %0d ready or response valid unknown", r));
     end
+
+    if (checks_armed)
+      for (int s = 0; s < STREAMS; s++)
+        if (ingress_ready[s] !== ingress_ready_early[s])
+          fail($sformatf("ingress%0d_ready changed within a cycle", s));
+    if (checks_armed)
+      for (int r = 0; r < PORTS; r++)
+        if (read_ready[r] !== read_ready_early[r])
+          fail($sformatf("read%0d_ready changed within a cycle", r));
 
     // Nothing is taken or given while the core is in reset
     if (reset_acted) begin
@@ -1082,7 +1103,9 @@ module rob_tb;
     int permille;
     int measure_cycles;
     int peak;
+    // Hold idle inputs still, so that the activity is that of the traffic alone
     watchdog_cycles = 40000;
+    scramble_idle_inputs = 0;
     power_on_reset();
     random_starts(start);
     enable_all(start);
