@@ -35,5 +35,32 @@ file mkdir $build/abstract
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/abstract/${level}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/abstract/$level.lef
+
+  # Clip the obstructions to the die
+  # Supply wires that end past the die edge stretch each layer's obstruction over the outer ends of the
+  # pins, where the router of the level above must enter them.
+  set die [[ord::get_db_block] getDieArea]
+  set bounds [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+  set lef [open $build/abstract/$level.lef r]
+  set lines [split [read $lef] "\n"]
+  close $lef
+  set clipped {}
+  set in_obstruction 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+    }
+    if {$in_obstruction && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+      lassign $bounds left bottom right top
+      set line [format "%s%g %g %g %g ;" $indent [expr {max($x1, $left)}] [expr {max($y1, $bottom)}] \
+        [expr {min($x2, $right)}] [expr {min($y2, $top)}]]
+    }
+    lappend clipped $line
+  }
+  set lef [open $build/abstract/$level.lef w]
+  puts -nonewline $lef [join $clipped "\n"]
+  close $lef
 }
 puts "abstract: $level $corner view from [file tail $::env(ABSTRACT_SOURCE)]"

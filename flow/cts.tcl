@@ -39,14 +39,22 @@ lassign $routing_layers($level) bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
 set block [ord::get_db_block]
 
-# Latency of the rising edge at every register clock pin at a corner, SRAMs apart
-proc clock_latencies {corner clock want_srams} {
-  global sram_master_pattern
+# Latency of the rising edge at every register or macro clock pin at a corner
+# A macro's own latency, which its timing view gives, is not included.
+proc clock_latencies {corner clock want_macros} {
+  set macros {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isBlock]} {
+        lappend macros [$master getName]
+      }
+    }
+  }
   set found {}
   set head "($clock ^) r "
   foreach pin [all_registers -clock_pins -edge_triggered] {
     set cell [get_name [get_property [$pin instance] liberty_cell]]
-    if {[regexp $sram_master_pattern $cell] != $want_srams} {
+    if {($cell in $macros) != $want_macros} {
       continue
     }
     with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
@@ -122,7 +130,7 @@ switch $step {
     # The SRAM clock pins stay on the net of the registers. Taken off and hung on the nearest leaf after the
     # tree, their 25 fF loads spread the register latencies from 20 to 110 ps.
     estimate_parasitics -placement
-    clock_tree_synthesis -max_skew $clock_max_skew
+    clock_tree_synthesis
     estimate_parasitics -placement
 
     # Trace each SRAM clock pin up through the tree to the cell that starts it
@@ -149,7 +157,7 @@ switch $step {
       set registers [clock_latencies $corner $clock_port 0]
       set macros [clock_latencies $corner $clock_port 1]
       lappend lines [latency_line "$corner registers" $registers]
-      lappend lines [latency_line "$corner SRAMs" $macros]
+      lappend lines [latency_line "$corner macros" $macros]
     }
 
     write_db $build/5_1_cts.odb

@@ -19,51 +19,117 @@ foreach corner {SS FF} {
 }
 read_db $build/6_2_detail_route.odb
 source $platform_dir/setRC.tcl
-set rules $platform_dir/rcx_patterns.rules
-
-# Time the routed design on extracted wires
-# Extraction comes ahead of the constraints, which pick the register nearest the mean clock arrival.
-extract_parasitics -ext_model_file $rules -for_timing
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set_dont_use $dont_use
 lassign $routing_layers($level) bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
 set block [ord::get_db_block]
+set rules $platform_dir/rcx_patterns.rules
+
+# Extract the routed wires
+# Extraction comes ahead of the constraints, which pick the register nearest the mean clock arrival.
+extract_parasitics -ext_model_file $rules
+write_spef $build/6_3_eco_input.spef
+read_spef $build/6_3_eco_input.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 
 proc slack_line {label} {
   return [format "%s: worst slack %.1f ps, total negative slack %.1f ps, worst hold slack %.1f ps" $label \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 }
 
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Record the cells and nets as routed
 set before [slack_line before]
 puts "eco: $before"
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set nets [$net getName] [net_signature $net]
+  }
+}
 
-# Repair what extraction shows, routing each round
-# The round keeps the scan enable at 0. Shift hold was repaired on the estimates and is reported below.
-repair_routed_timing -setup_margin 0 -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $build/reports/6_3_eco_drc.rpt]
-set after [slack_line after]
-puts "eco: $after"
+# Repair setup and hold on the extracted wires
+# Hold repair keeps the scan enable at 0 here, because the shift paths were repaired before routing and the
+# remaining slack is reported below.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $routed_hold_margin
+detailed_placement
+
+# Free the wires of every net whose pins were added, removed, resized or moved
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $nets $name] || [dict get $nets $name] ne [net_signature $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {![dict exists $cells $inst_name] || [dict get $cells $inst_name] ne \
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "eco: $touched nets to route again"
+
+# Route the freed nets
+global_route -end_incremental -allow_congestion
+if {$touched > 0} {
+  detailed_route -output_drc $build/reports/6_3_eco_drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+} else {
+  set routed [open $build/reports/6_2_detail_route.rpt r]
+  regexp -line {^router violations ([0-9]+)$} [read $routed] -> violations
+  close $routed
+}
 
 # Save the checkpoint
-detailed_route -check_only
-set violations [drt::detailed_route_num_drvs]
 write_db $build/6_3_eco.odb
 
-# Report, with the shift paths' hold
-extract_parasitics -ext_model_file $rules -for_timing
+# Time the result on wires extracted again, with the shift paths' hold
+extract_parasitics -ext_model_file $rules
+write_spef $build/6_3_eco.spef
+read_spef $build/6_3_eco.spef
+set after [slack_line after]
+puts "eco: $after"
 unset_case_analysis [get_ports $scan_enable_port]
 set shift_hold [sta::worst_slack -min]
 set_case_analysis 0 [get_ports $scan_enable_port]
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $build/reports/6_3_paths.rpt
+
 set report [open $build/reports/6_3_eco.rpt w]
 puts $report "stage eco"
 puts $report "worst slack [format %.1f [sta::worst_slack -max]] ps"
 puts $report "total negative slack [format %.1f [sta::total_negative_slack -max]] ps"
 puts $report "worst hold slack [format %.1f [sta::worst_slack -min]] ps"
 puts $report "worst hold slack with the scan enable free [format %.1f $shift_hold] ps"
+puts $report "nets routed again $touched"
 puts $report "router violations $violations"
 puts $report $before
 puts $report $after

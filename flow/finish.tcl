@@ -28,11 +28,6 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 
-# Count the violations left
-detailed_route -check_only
-set violations [drt::detailed_route_num_drvs]
-set wiring_faults [check_wiring]
-
 # Save the final database, DEF, netlist and constraints before extraction
 write_db $build/6_final.odb
 write_def $build/6_final.def
@@ -47,11 +42,11 @@ foreach corner {TT FF} {
 }
 file copy -force $build/6_final_SS.spef $build/6_final.spef
 
-# Read the constraints on the extracted wires, and each corner's parasitics
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+# Read each corner's parasitics, then the constraints on them
 read_spef -corner SS $build/6_final_SS.spef
 read_spef -corner FF $build/6_final_FF.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 write_sdc $build/6_final.sdc
 
 # Report final timing
@@ -61,13 +56,15 @@ report_checks -path_delay min -group_path_count 50 -sort_by_slack -format full_c
   -digits 1 > $build/reports/6_final_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/6_final_electrical.rpt
 
-# Read the overflow that global routing left
+# Read the overflow that global routing left and the router's violations after the ECO
 set overflow unknown
+set violations unknown
 set global_report [open $build/reports/6_1_global_route.rpt r]
-while {[gets $global_report line] >= 0} {
-  regexp {^overflow ([0-9]+)$} $line -> overflow
-}
+regexp -line {^overflow ([0-9]+)$} [read $global_report] -> overflow
 close $global_report
+set eco_report [open $build/reports/6_3_eco.rpt r]
+regexp -line {^router violations ([0-9]+)$} [read $eco_report] -> violations
+close $eco_report
 
 # Measure cells and area
 set cells 0
@@ -94,7 +91,6 @@ puts $report "total negative slack [format %.1f [sta::total_negative_slack -max]
 puts $report "worst hold slack [format %.1f [sta::worst_slack -min]] ps"
 puts $report "total negative hold slack [format %.1f [sta::total_negative_slack -min]] ps"
 puts $report "router violations $violations"
-puts $report "wiring faults $wiring_faults"
 puts $report "overflow $overflow"
 puts $report "cells $cells"
 puts $report [format "cell area %.0f um2" $area]

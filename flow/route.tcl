@@ -117,7 +117,9 @@ switch $step {
     set_thread_count $::env(ROUTE_THREADS)
     detailed_route -output_drc $build/reports/6_2_route_drc.rpt -verbose 1
     set violations [drt::detailed_route_num_drvs]
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build/6_2_detail_route.spef
+    read_spef $build/6_2_detail_route.spef
 
     # Save the checkpoint
     write_db $build/6_2_detail_route.odb

@@ -89,7 +89,6 @@ set macro_grids {
 set clock_port clk
 set clock_root_gate ""
 set clock_wire_layer M5
-set clock_max_skew 30
 set sram_master_pattern {^fakeram}
 set sram_clock_pin clk
 # Setup slack that the stage keeps in hand for routing detours and coupling (ps).
