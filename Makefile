@@ -105,24 +105,130 @@ bench:
 # Early sign-off on the placed layout, else on the synthesized netlist
 early_input = $(firstword $(wildcard $(BUILD)/$(1)/4_2_detail_place.def) $(BUILD)/$(1)/1_synth.v)
 
-.PHONY: signoff-early
-signoff-early: synth
-	@for level in $(LEVELS); do test -f signoff/$$level.toml || { echo "signoff-early: signoff/$$level.toml is missing"; exit 1; }; done
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --early $(call early_input,$(level)) &&) true
+.PHONY: signoff-early $(foreach level,$(LEVELS),signoff-early-$(level))
+signoff-early: $(foreach level,$(LEVELS),signoff-early-$(level))
+
+signoff_early = signoff run signoff/$(1).toml --early $(call early_input,$(1)) --out $(BUILD)/signoff/$(1).early \
+  -j $(NUM_THREADS)
+
+$(foreach level,$(LEVELS),signoff-early-$(level)): signoff-early-%: $(BUILD)/%/1_synth.v
+	@test -f signoff/$*.toml || { echo "signoff-early: signoff/$*.toml is missing"; exit 1; }
+	$(call signoff_early,$*)
+
+# Equivalence of each level's last netlist with the RTL, with the scan chains held in functional mode
+# A level whose flow stops before the final netlist is proved on the netlist of its placed layout.
+EQUIV_FINAL_BUDGET_S ?= 1800
+equiv_hold_rob_slice = scan_en=0
+equiv_hold_rob_top = scan_en=0 test_mode=0
+equiv_netlist = $(if $(wildcard $(BUILD)/$(1)/6_final.stamp),$(BUILD)/$(1)/6_final.v,$(BUILD)/$(1)/equiv_final/placed.v)
+
+# Take no prerequisites, so that CI can run these beside a flow, and let the last layout name the netlist
+$(foreach level,$(LEVELS),equiv-final-$(level)): equiv-final-%:
+	@mkdir -p $(BUILD)/$*/equiv_final
+	$(if $(wildcard $(BUILD)/$*/6_final.stamp),,env TECH_DIR=$(TECH_DIR) \
+	  LAYOUT_DEF=$(BUILD)/$*/4_2_detail_place.def NETLIST=$(BUILD)/$*/equiv_final/placed.v \
+	  EXTRA_LEFS='$(if $(filter rob_top,$*),$(SLICE_ABSTRACT_LEF))' $(OPENROAD) -no_init -no_splash -exit \
+	  scripts/write_netlist.tcl > $(BUILD)/$*/equiv_final/placed.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/equiv_final/placed.log; exit 1; })
+	EQUIV_HOLD='$(equiv_hold_$*)' EQUIV_REMOVE_PORTS=scan_out EQUIV_BUDGET_S=$(EQUIV_FINAL_BUDGET_S) \
+	  $(call equiv_command,$*,$(call equiv_netlist,$*),$(BUILD)/$*/1_synth_hints,$(BUILD)/$*/equiv_final,$(RTL))
+
+.PHONY: equiv-final equiv-final-bad $(foreach level,$(LEVELS),equiv-final-$(level))
+equiv-final: $(foreach level,$(LEVELS),equiv-final-$(level))
+
+# Prove the slice's final netlist with its first AND2 made an OR2, and stop unless the proof fails
+EQUIV_BAD = $(BUILD)/rob_slice/equiv_final/bad
+equiv-final-bad: $(BUILD)/rob_slice/6_final.stamp
+	@mkdir -p $(EQUIV_BAD)
+	sed '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(BUILD)/rob_slice/6_final.v > $(EQUIV_BAD).v
+	@if cmp -s $(BUILD)/rob_slice/6_final.v $(EQUIV_BAD).v; then echo "equiv-final-bad: no AND2 to change"; exit 1; fi
+	@EQUIV_HOLD='$(equiv_hold_rob_slice)' EQUIV_REMOVE_PORTS=scan_out EQUIV_BUDGET_S=$(EQUIV_FINAL_BUDGET_S) \
+	  $(call equiv_command,rob_slice,$(EQUIV_BAD).v,$(BUILD)/rob_slice/1_synth_hints,$(EQUIV_BAD),$(RTL)) \
+	  | tee $(EQUIV_BAD).log; \
+	if grep -q 'not proved (exit 1)' $(EQUIV_BAD).log; then \
+	  echo "equiv-final-bad: the changed netlist was found unequal, as it must"; \
+	else \
+	  echo "equiv-final-bad: the changed netlist was not found unequal"; exit 1; \
+	fi
+
+# Routed layouts against the open items
+CI_DIR = $(BUILD)/ci
+CHECK_FLOW_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
+
+.PHONY: check-flow check-flow-bad $(foreach level,$(LEVELS),check-flow-$(level))
+check-flow: $(foreach level,$(LEVELS),check-flow-$(level))
+
+$(foreach level,$(LEVELS),check-flow-$(level)): check-flow-%:
+	scripts/check_flow --build $(BUILD) --tech $(TECH_DIR) --pending signoff/pending \
+	  --openroad '$(CHECK_FLOW_OPENROAD)' --work $(CI_DIR)/check_flow $*
+
+check-flow-bad:
+	$(call expect_fail,scripts/check_flow --build tests/cases/check_flow/levels --tech $(TECH_DIR) \
+	  --flow tests/cases/check_flow --constraints tests/cases/check_flow --pending tests/cases/check_flow/pending \
+	  --openroad '$(CHECK_FLOW_OPENROAD)' --work $(CI_DIR)/check_flow_bad rob_case,check-flow-bad)
+
+# Run a step of CI, print its time and add it to the record of the run
+# $(1) step, $(2) command
+define ci_step
+	@mkdir -p $(CI_DIR)
+	@start=$$(date +%s); echo "ci: $(1)"; $(2); status=$$?; elapsed=$$(( $$(date +%s) - start )); \
+	echo "$(1) $$elapsed s, exit $$status" >> $(CI_DIR)/times.txt; \
+	echo "ci: $(1) took $$elapsed s, exit $$status"; exit $$status
+endef
 
 # Test command of every landing: sign-off's function checks on both levels, then the flow
 SIGNOFF_CI_CHECKS ?= lock,design,bench
+ci_signoff = signoff run signoff/$(1).toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/$(1).ci -j $(NUM_THREADS)
 .PHONY: test
 test:
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only $(SIGNOFF_CI_CHECKS) &&) true
+	@mkdir -p $(CI_DIR)
+	@echo "commit $$(git rev-parse --short HEAD 2>/dev/null), $$(date -u '+%F %T') UTC" > $(CI_DIR)/times.txt
+	$(call ci_step,rob_slice sign-off checks,$(call ci_signoff,rob_slice))
+	$(call ci_step,rob_top sign-off checks,$(call ci_signoff,rob_top))
 	$(MAKE) ci-flow
+	@cat $(CI_DIR)/times.txt
+
+# Take a level's flow through routing, or as far as it goes while signoff/pending lists it as not yet routed
+ci_layout = $(MAKE) $(1)-route $(2) ROUTE_THREADS=$(NUM_THREADS) || { grep -q '^flow_$(1)_routed ' signoff/pending \
+  && echo "ci: $(1) stops short of routing, as signoff/pending lists under flow_$(1)_routed"; }
 
 # Flow as run on every landing
-.PHONY: ci-flow
-ci-flow: synth place
-	$(MAKE) check-floorplan
-	python3 scripts/check_slvt $(foreach level,$(LEVELS),$(level)=$(call early_input,$(level)))
-	$(MAKE) signoff-early
+# The top is synthesized in a make of its own once the slice's views exist. Its flow runs beside the slice's
+# checks, which take no prerequisites and so never touch the stamps that the flow's make reads.
+CI_JOBS ?= 3
+CI_CHECKS = floorplan slvt flow equiv early
+
+.PHONY: ci-flow ci-rob_top-route
+ci-flow:
+	$(call ci_step,rob_slice synthesis,$(MAKE) $(BUILD)/rob_slice/1_synth.v)
+	$(call ci_step,rob_slice layout,$(call ci_layout,rob_slice,rob_slice-abstract))
+	$(MAKE) -j$(CI_JOBS) ci-rob_top-route $(foreach check,$(CI_CHECKS),ci-$(check)-rob_slice)
+	$(MAKE) -j$(CI_JOBS) $(foreach check,$(CI_CHECKS),ci-$(check)-rob_top) ci-check-flow-bad
+
+ci-rob_top-route:
+	$(call ci_step,rob_top synthesis,$(MAKE) $(BUILD)/rob_top/1_synth.v)
+	$(call ci_step,rob_top layout,$(call ci_layout,rob_top))
+
+# Checks of each level
+define ci_checks
+.PHONY: $(foreach check,$(CI_CHECKS),ci-$(check)-$(1))
+ci-floorplan-$(1):
+	$$(call ci_step,$(1) floorplan check,env $$(call stage_env,$(1)) \
+	  CHECK_DB=$(BUILD)/$(1)/4_2_detail_place.odb $$(PNR) -exit scripts/check_floorplan.tcl)
+ci-slvt-$(1):
+	$$(call ci_step,$(1) SLVT check,python3 scripts/check_slvt $(1)=$$(call level_layout,$(1)))
+ci-flow-$(1):
+	$$(call ci_step,$(1) flow check,$(MAKE) check-flow-$(1))
+ci-equiv-$(1):
+	$$(call ci_step,$(1) equivalence,$(MAKE) equiv-final-$(1))
+ci-early-$(1):
+	$$(call ci_step,$(1) early sign-off,$$(call signoff_early,$(1)))
+endef
+$(foreach level,$(LEVELS),$(eval $(call ci_checks,$(level))))
+
+.PHONY: ci-check-flow-bad
+ci-check-flow-bad:
+	$(call ci_step,check-flow-bad,$(MAKE) check-flow-bad)
 
 .PHONY: clean
 clean:
