@@ -151,7 +151,8 @@ equiv-final-bad: $(BUILD)/rob_slice/6_final.stamp
 	  echo "equiv-final-bad: the changed netlist was not found unequal"; exit 1; \
 	fi
 
-# Routed layouts against the open items
+# Routed layouts against the open items, which sign-off takes from one of two places
+PENDING_LISTS = signoff/pending tb/pending
 CI_DIR = $(BUILD)/ci
 CHECK_FLOW_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
 
@@ -159,7 +160,7 @@ CHECK_FLOW_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -e
 check-flow: $(foreach level,$(LEVELS),check-flow-$(level))
 
 $(foreach level,$(LEVELS),check-flow-$(level)): check-flow-%:
-	scripts/check_flow --build $(BUILD) --tech $(TECH_DIR) --pending signoff/pending \
+	scripts/check_flow --build $(BUILD) --tech $(TECH_DIR) --pending $(PENDING_LISTS) \
 	  --openroad '$(CHECK_FLOW_OPENROAD)' --work $(CI_DIR)/check_flow $*
 
 check-flow-bad:
@@ -188,9 +189,10 @@ test:
 	$(MAKE) ci-flow
 	@cat $(CI_DIR)/times.txt
 
-# Take a level's flow through routing, or as far as it goes while signoff/pending lists it as not yet routed
-ci_layout = $(MAKE) $(1)-route $(2) ROUTE_THREADS=$(NUM_THREADS) || { grep -q '^flow_$(1)_routed ' signoff/pending \
-  && echo "ci: $(1) stops short of routing, as signoff/pending lists under flow_$(1)_routed"; }
+# Take a level's flow through routing, or as far as it goes while the open items list it as not yet routed
+ci_layout = $(MAKE) $(1)-route $(2) ROUTE_THREADS=$(NUM_THREADS) \
+  || { cat $(wildcard $(PENDING_LISTS)) /dev/null | grep -q '^flow_$(1)_routed ' \
+  && echo "ci: $(1) stops short of routing, as the open items list under flow_$(1)_routed"; }
 
 # Flow as run on every landing
 # The top is synthesized in a make of its own once the slice's views exist. Its flow runs beside the slice's
