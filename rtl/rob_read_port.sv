@@ -48,7 +48,7 @@ module rob_read_port
 );
 
   localparam int RETURN_STAGES = 2;
-  localparam int LOCAL_STAGES = 8;
+  localparam int LOCAL_STAGES = 9;
 
   logic              accepted;
   logic [1:0]        slot_valid;
@@ -183,7 +183,8 @@ module rob_read_port
 
   assign pending = queued | in_flight;
 
-  // Collect the answer column by column on the way east; an idle stage reloads zero, so no mask is needed
+  // Collect the answer column by column on the way east, and register it once more at the east band ahead of
+  // the decoder; an idle stage reloads zero, so no mask is needed
   for (genvar stage = 0; stage <= RETURN_STAGES; stage++) begin : g_return
     logic         prior_valid;
     logic         prior_not_stored;
@@ -203,11 +204,11 @@ module rob_read_port
       assign prior_header = '0;
       assign prior_next = '0;
     end else begin : g_east
-      assign prior_valid = g_return[stage-1].g_register.valid;
-      assign prior_not_stored = g_return[stage-1].g_register.not_stored;
-      assign prior_data = g_return[stage-1].g_register.data;
-      assign prior_header = g_return[stage-1].g_register.header;
-      assign prior_next = g_return[stage-1].g_register.next;
+      assign prior_valid = g_return[stage-1].valid;
+      assign prior_not_stored = g_return[stage-1].not_stored;
+      assign prior_data = g_return[stage-1].data;
+      assign prior_header = g_return[stage-1].header;
+      assign prior_next = g_return[stage-1].next;
     end
 
     always_comb begin
@@ -227,43 +228,42 @@ module rob_read_port
       end
     end
 
-    if (stage < RETURN_STAGES) begin : g_register
-      logic         stage_clk;
-      logic         valid;
-      logic         not_stored;
-      logic [287:0] data;
-      logic [31:0]  header;
-      logic [12:0]  next;
+    // Stage register
+    logic         stage_clk;
+    logic         valid;
+    logic         not_stored;
+    logic [287:0] data;
+    logic [31:0]  header;
+    logic [12:0]  next;
 
-      rob_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (merge_valid || valid || gate_open),
-        .test_enable (scan_en),
-        .gated_clk   (stage_clk)
-      );
+    rob_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (merge_valid || valid || gate_open),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
 
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          valid <= 1'b0;
-        end else begin
-          valid <= merge_valid;
-        end
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= merge_valid;
       end
+    end
 
-      always_ff @(posedge stage_clk) begin
-        not_stored <= merge_not_stored;
-        data <= merge_data;
-        header <= merge_header;
-        next <= merge_next;
-      end
+    always_ff @(posedge stage_clk) begin
+      not_stored <= merge_not_stored;
+      data <= merge_data;
+      header <= merge_header;
+      next <= merge_next;
     end
   end
 
-  assign east_valid = g_return[RETURN_STAGES].merge_valid;
-  assign east_not_stored = g_return[RETURN_STAGES].merge_not_stored;
-  assign east_data = g_return[RETURN_STAGES].merge_data;
-  assign east_header = g_return[RETURN_STAGES].merge_header;
-  assign east_next = g_return[RETURN_STAGES].merge_next;
+  assign east_valid = g_return[RETURN_STAGES].valid;
+  assign east_not_stored = g_return[RETURN_STAGES].not_stored;
+  assign east_data = g_return[RETURN_STAGES].data;
+  assign east_header = g_return[RETURN_STAGES].header;
+  assign east_next = g_return[RETURN_STAGES].next;
 
   // Answer a handle outside the block without a slice
   rob_delay #(
