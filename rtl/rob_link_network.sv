@@ -49,6 +49,7 @@ module rob_link_network #(
   logic [12:0]         head_handle [6];
   logic [12:0]         head_next [6];
   logic [5:0]          head_target [6];
+  logic [BANK_COUNT-1:0] head_bank [6];
   logic [5:0]          head_discard;
 
   // Routing
@@ -92,19 +93,25 @@ module rob_link_network #(
     logic [26:0] store_word;
     logic [5:0]  store_target;
     logic [5:0]  request_target;
+    logic [BANK_COUNT-1:0] store_bank;
+    logic [BANK_COUNT-1:0] request_bank;
 
     assign request_word = {request_free[engine], request_handle[13*engine +: 13], request_next[13*engine +: 13]};
     assign store_word = store_slot[engine][store_read[engine]];
 
-    // Decode the slice of a request before it reaches the head; a handle outside the block has none
+    // Decode the slice and bank of a request before it reaches the head; a handle outside the block has none
     always_comb begin
       store_target = '0;
       request_target = '0;
+      store_bank = '0;
+      request_bank = '0;
       if (int'(store_word[22:21]) < BANKS && store_word[25:23] < 3'd6) begin
         store_target[store_word[25:23]] = 1'b1;
+        store_bank[int'(store_word[25:23]) * BANKS + int'(store_word[22:21])] = 1'b1;
       end
       if (int'(request_word[22:21]) < BANKS && request_word[25:23] < 3'd6) begin
         request_target[request_word[25:23]] = 1'b1;
+        request_bank[int'(request_word[25:23]) * BANKS + int'(request_word[22:21])] = 1'b1;
       end
     end
     assign refill = !head_loaded[engine];
@@ -147,9 +154,11 @@ module rob_link_network #(
       if (from_store) begin
         head_word[engine] <= store_word;
         head_target[engine] <= store_target;
+        head_bank[engine] <= store_bank;
       end else if (bypass) begin
         head_word[engine] <= request_word;
         head_target[engine] <= request_target;
+        head_bank[engine] <= request_bank;
       end
     end
 
@@ -163,11 +172,7 @@ module rob_link_network #(
   always_comb begin
     for (int engine = 0; engine < 6; engine++) begin
       logic credit_ok;
-      credit_ok = 1'b0;
-      for (int slice = 0; slice < 6; slice++) begin
-        credit_ok = credit_ok || (head_target[engine][slice]
-                                  && bank_credit[(slice * BANKS + int'(head_handle[engine][9:8])) % BANK_COUNT]);
-      end
+      credit_ok = |(head_bank[engine] & bank_credit);
       for (int slice = 0; slice < 6; slice++) begin
         logic aimed;
         aimed = head_valid[engine] && head_target[engine][slice];
@@ -261,7 +266,7 @@ module rob_link_network #(
 
     always_comb begin
       for (int engine = 0; engine < 6; engine++) begin
-        aimed_here[engine] = int'(head_handle[engine][9:8]) == bank % BANKS;
+        aimed_here[engine] = head_bank[engine][bank];
       end
     end
 
