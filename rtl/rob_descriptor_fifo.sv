@@ -22,6 +22,7 @@ module rob_descriptor_fifo #(
 
   logic [47:0] slot [STORE];
   logic [47:0] head_data;
+  logic [47:0] next_data;
   logic [2:0]  read_pointer;
   logic [2:0]  write_pointer;
   logic [3:0]  count;
@@ -30,11 +31,14 @@ module rob_descriptor_fifo #(
   logic        from_store;
   logic        store_in;
 
-  // The output register is the first entry; the store behind it holds the rest
+  // The output register is the first entry; the store behind it holds the rest. Every arrival is written into
+  // the store and the next head is chosen ahead of the host's ready, which arrives late and only enables the
+  // loads; an arrival that goes straight to the output register leaves its store copy unused.
   assign taken = descriptor_valid && descriptor_ready;
   assign refill = !descriptor_valid || taken;
   assign from_store = refill && count != 4'd0;
   assign store_in = in_valid && !(refill && count == 4'd0);
+  assign next_data = count != 4'd0 ? slot[read_pointer] : in_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -59,13 +63,11 @@ module rob_descriptor_fifo #(
   end
 
   always_ff @(posedge clk) begin
-    if (store_in) begin
+    if (in_valid) begin
       slot[write_pointer] <= in_data;
     end
-    if (from_store) begin
-      head_data <= slot[read_pointer];
-    end else if (refill && in_valid) begin
-      head_data <= in_data;
+    if (refill && (count != 4'd0 || in_valid)) begin
+      head_data <= next_data;
     end
   end
 
