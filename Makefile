@@ -138,7 +138,8 @@ equiv-final: $(foreach level,$(LEVELS),equiv-final-$(level))
 
 # Prove the slice's final netlist with its first AND2 made an OR2, and stop unless the proof fails
 EQUIV_BAD = $(BUILD)/rob_slice/equiv_final/bad
-equiv-final-bad: $(BUILD)/rob_slice/6_final.stamp
+equiv-final-bad:
+	@test -f $(BUILD)/rob_slice/6_final.stamp || { echo "equiv-final-bad: the slice has no final netlist"; exit 1; }
 	@mkdir -p $(EQUIV_BAD)
 	sed '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(BUILD)/rob_slice/6_final.v > $(EQUIV_BAD).v
 	@if cmp -s $(BUILD)/rob_slice/6_final.v $(EQUIV_BAD).v; then echo "equiv-final-bad: no AND2 to change"; exit 1; fi
