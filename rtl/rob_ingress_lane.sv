@@ -63,7 +63,7 @@ module rob_ingress_lane #(
   logic         head;
   logic         tail;
   logic [1:0]   count;
-  logic         launch_slot;
+  logic         launch_clk;
   logic [2:0]   beats_kept;
   logic [1:0]   cells_kept;
   logic [2:0]   tokens_kept;
@@ -216,17 +216,19 @@ module rob_ingress_lane #(
   // Ask for a handle
   assign request = slot_valid[head] && !slot_hold[head];
 
-  // Keep the granted slot for the crossbar in the next cycle
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      launch_slot <= 1'b0;
-    end else if (grant) begin
-      launch_slot <= head;
-    end
-  end
+  // Copy the head cell into the launch register in every cycle that it waits, so that the crossbar switches
+  // a register in the cycle after the grant instead of a slot picked by it
+  rob_clock_gate u_launch_gate (
+    .clk         (clk),
+    .enable      (slot_valid[head] || gate_open),
+    .test_enable (scan_en),
+    .gated_clk   (launch_clk)
+  );
 
-  assign launch_data = slot_data[launch_slot];
-  assign launch_header = slot_header[launch_slot];
+  always_ff @(posedge launch_clk) begin
+    launch_data <= slot_data[head];
+    launch_header <= slot_header[head];
+  end
 
   // Hold a token, a handle reserved in the pools, for every cell taken and one more
   assign cells_kept = count + 2'(pair) + 2'(accepted || first_valid_next);
