@@ -31,7 +31,7 @@ module rob_allocator #(
   input  logic [6*BANKS-1:0]    write_credit,
   input  logic [5:0]            engine_release,
 
-  // Frees by stream
+  // Frees by stream, a cycle ahead of their count
   input  logic [2:0]            read_free_valid,
   input  logic [3*3-1:0]        read_free_stream,
   input  logic [5:0]            drop_free,
@@ -60,6 +60,9 @@ module rob_allocator #(
   logic [7:0]           pooled_sum;
   logic [7:0]           token_total;
   logic [7:0]           token_room;
+  logic [7:0]           token_issued;
+  logic [2:0]           granted_now;
+  logic [2:0]           granted_last;
   logic [2:0]           token_pointer;
   logic [5:0]           token_turn;
 
@@ -261,13 +264,14 @@ module rob_allocator #(
     end
   end
 
-  // Hand out tokens against pooled handles that no lane holds yet; when few are left, one a cycle in turn
+  // Hand out tokens against pooled handles that no lane holds yet; when few are left, one a cycle in turn.
+  // The room is registered from the last cycle's pooled total less its grants, the tokens held and those issued
+  // now, so it lags the fills and returns of two cycles and never counts a handle twice.
   always_comb begin
     token_total = 8'd0;
     for (int lane = 0; lane < 6; lane++) begin
       token_total = token_total + 8'(tokens[3*lane +: 3]);
     end
-    token_room = pooled_sum - token_total;
     token_turn = '0;
     for (int offset = 0; offset < 6; offset++) begin
       if (token_turn == '0 && token_want[(int'(token_pointer) + offset) % 6]) begin
@@ -281,13 +285,23 @@ module rob_allocator #(
     end else begin
       token_issue = '0;
     end
+    token_issued = 8'd0;
+    granted_now = 3'd0;
+    for (int lane = 0; lane < 6; lane++) begin
+      token_issued = token_issued + 8'(token_issue[lane]);
+      granted_now = granted_now + 3'(lane_grant[lane]);
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       token_pointer <= 3'd0;
+      token_room <= 8'd0;
+      granted_last <= 3'd0;
     end else begin
       token_pointer <= token_pointer == 3'd5 ? 3'd0 : token_pointer + 3'd1;
+      token_room <= pooled_total - 8'(granted_last) - token_total - token_issued;
+      granted_last <= granted_now;
     end
   end
 
@@ -302,40 +316,64 @@ module rob_allocator #(
   // Count engine queue space, cells held and quota room by stream
   for (genvar stream = 0; stream < 6; stream++) begin : g_stream
     logic [2:0]  space_base;
+    logic [2:0]  freed_next;
     logic [2:0]  freed;
     logic [12:0] held_base;
     logic [13:0] limit;
-    logic [13:0] reserve_limit;
+    logic [13:0] quota_when [2];
+    logic [13:0] reserve_when [2];
+    logic [13:0] quota_register;
+    logic [13:0] reserve_register;
 
     assign space_base = engine_space[stream] + 3'(engine_release[stream]);
 
+    // Count the frees that reach the stream, registered here as the last stage of their way west
     always_comb begin
-      freed = 3'(drop_free[stream]);
+      freed_next = 3'(drop_free[stream]);
       for (int port = 0; port < 3; port++) begin
         if (read_free_valid[port] && int'(read_free_stream[3*port +: 3]) == stream) begin
-          freed = freed + 3'd1;
+          freed_next = freed_next + 3'd1;
         end
       end
     end
 
     assign held_base = held[stream] > 13'(freed) ? held[stream] - 13'(freed) : 13'd0;
     assign limit = {1'b0, quota[13*stream +: 13]};
-    assign reserve_limit = limit + 14'd32;
-    assign quota_room[14*stream +: 14] = limit > {1'b0, held_base} ? limit - {1'b0, held_base} : 14'd0;
-    assign reserve_room[14*stream +: 14] = reserve_limit > {1'b0, held_base} ? reserve_limit - {1'b0, held_base} : 14'd0;
+
+    // Register the lane's quota room for the next cycle, both with and without the cell granted now, so that
+    // the grant only picks one. Frees that arrive in the next cycle count a cycle later, which only errs
+    // towards refusing.
+    always_comb begin
+      for (int granted = 0; granted < 2; granted++) begin
+        logic [13:0] quota_limit;
+        logic [13:0] reserve_limit;
+        quota_limit = limit > 14'(granted) ? limit - 14'(granted) : 14'd0;
+        reserve_limit = limit + 14'(32 - granted);
+        quota_when[granted] = quota_limit > {1'b0, held_base} ? quota_limit - {1'b0, held_base} : 14'd0;
+        reserve_when[granted] = reserve_limit > {1'b0, held_base} ? reserve_limit - {1'b0, held_base} : 14'd0;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         engine_space[stream] <= 3'(ENGINE_QUEUE_DEPTH);
         engine_space_ok[stream] <= 1'b1;
         held[stream] <= 13'd0;
+        freed <= 3'd0;
+        quota_register <= 14'd0;
+        reserve_register <= 14'd0;
       end else begin
         engine_space[stream] <= space_base - 3'(lane_grant[stream]);
         engine_space_ok[stream] <= lane_grant[stream] ? space_base > 3'd1 : space_base != 3'd0;
-        held[stream] <= held_base + 13'(lane_grant[stream]);
+        held[stream] <= lane_grant[stream] ? held_base + 13'd1 : held_base;
+        freed <= freed_next;
+        quota_register <= quota_when[lane_grant[stream]];
+        reserve_register <= reserve_when[lane_grant[stream]];
       end
     end
 
+    assign quota_room[14*stream +: 14] = quota_register;
+    assign reserve_room[14*stream +: 14] = reserve_register;
     assign held_count[13*stream +: 13] = held[stream];
   end
 

@@ -64,15 +64,13 @@ module rob_ingress_lane #(
   logic         tail;
   logic [1:0]   count;
   logic         launch_clk;
-  logic [2:0]   beats_kept;
-  logic [1:0]   cells_kept;
   logic [2:0]   tokens_kept;
   logic [4:0]   idle_count;
   logic         idle;
+  logic         lane_empty;
   logic         release_tokens;
-  logic         mid_cell;
-  logic         below_quota;
-  logic         release_beat;
+  logic         release_match;
+  logic [1:0]   ready_when;
 
   assign accepted = ingress_valid && ingress_ready;
 
@@ -231,13 +229,13 @@ module rob_ingress_lane #(
   end
 
   // Hold a token, a handle reserved in the pools, for every cell taken and one more
-  assign cells_kept = count + 2'(pair) + 2'(accepted || first_valid_next);
   assign tokens_kept = tokens + 3'(token_issue);
   assign idle = idle_count == 5'd16;
   assign token_want = enable && !idle && tokens < 3'd4;
 
   // Give the tokens back once the stream has been quiet for 16 cycles with the lane empty
-  assign release_tokens = (idle || !enable) && count == 2'd0 && !beat_valid && !first_valid && !accepted;
+  assign lane_empty = count == 2'd0 && !beat_valid && !first_valid;
+  assign release_tokens = (idle || !enable) && lane_empty && !accepted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -257,25 +255,36 @@ module rob_ingress_lane #(
     end
   end
 
-  // Expect the partner of a lone first beat next; it needs no token or quota of its own, and it is taken
-  // after the stream is disabled so that ingress stops at a cell boundary
-  assign mid_cell = accepted ? !first_valid_next : first_valid_next;
-
   // At quota, take only a waiting beat of the segment at the release sequence, within the reserve
-  assign below_quota = 14'(cells_kept) < quota_room;
-  assign release_beat = ingress_valid && !accepted && ingress_tag[23:12] == release_sequence
-                     && 14'(cells_kept) < reserve_room;
+  assign release_match = ingress_valid && ingress_tag[23:12] == release_sequence;
 
-  // Ready holds room for every beat that can arrive before it falls, a token for its cell and quota room
-  assign beats_kept = 3'(accepted) + 3'(first_valid_next) + 3'({count + 2'(pair), 1'b0});
+  // Work out the next ready both for a beat taken in this cycle and for none, so that the port's valid, which
+  // arrives late, only picks one. Ready holds room for every beat that can arrive before it falls, a token for
+  // its cell and quota room. The partner of a lone first beat needs no token or quota of its own, and it is
+  // taken after the stream is disabled so that ingress stops at a cell boundary.
+  always_comb begin
+    for (int taken = 0; taken < 2; taken++) begin
+      logic [1:0] cells_kept;
+      logic [2:0] beats_kept;
+      logic       mid_cell;
+      logic       quota_ok;
+
+      cells_kept = count + 2'(pair) + 2'(taken == 1 || first_valid_next);
+      beats_kept = 3'(taken) + 3'(first_valid_next) + 3'({count + 2'(pair), 1'b0});
+      mid_cell = taken == 1 ? !first_valid_next : first_valid_next;
+      quota_ok = 14'(cells_kept) < quota_room || (taken == 0 && release_match && 14'(cells_kept) < reserve_room);
+      ready_when[taken] = !((idle || !enable) && lane_empty && taken == 0)
+                       && (grant ? beats_kept <= 3'd6 : beats_kept <= 3'd4)
+                       && (mid_cell || (enable && tokens_kept > 3'(cells_kept) && quota_ok));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ingress_ready <= 1'b0;
       lane_waiting <= 1'b0;
     end else begin
-      ingress_ready <= !release_tokens && (grant ? beats_kept <= 3'd6 : beats_kept <= 3'd4)
-                    && (mid_cell || (enable && tokens_kept > 3'(cells_kept) && (below_quota || release_beat)));
+      ingress_ready <= ready_when[accepted];
       lane_waiting <= slot_valid[head] && slot_hold[head];
     end
   end

@@ -677,9 +677,10 @@ module rob_top (
     .wake             (network_wake)
   );
 
+  // Carry frees to the allocator, which registers them once more as it counts them
   rob_delay #(
     .WIDTH  (6),
-    .STAGES (2)
+    .STAGES (1)
   ) u_drop_free (
     .clk      (clk),
     .rst_n    (spine_reset_n),
@@ -765,9 +766,10 @@ module rob_top (
     .leave       (leave)
   );
 
+  // Carry read frees west, one stage short of the allocator, as for dropped cells
   rob_delay #(
     .WIDTH  (3 + 9),
-    .STAGES (3)
+    .STAGES (2)
   ) u_read_free (
     .clk      (clk),
     .rst_n    (spine_reset_n),
