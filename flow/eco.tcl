@@ -100,7 +100,7 @@ puts "eco: $touched nets to route again"
 # Route the freed nets
 global_route -end_incremental -allow_congestion
 if {$touched > 0} {
-  detailed_route -output_drc $build/reports/6_3_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build/reports/6_3_eco_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1
   set violations [drt::detailed_route_num_drvs]
 } else {
   set routed [open $build/reports/6_2_detail_route.rpt r]

@@ -115,7 +115,7 @@ switch $step {
   detail {
     # Route in detail
     set_thread_count $::env(ROUTE_THREADS)
-    detailed_route -output_drc $build/reports/6_2_route_drc.rpt -verbose 1
+    detailed_route -output_drc $build/reports/6_2_route_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1
     set violations [drt::detailed_route_num_drvs]
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build/6_2_detail_route.spef

@@ -101,6 +101,7 @@ set routed_hold_margin 10
 set clock_bottom_layer M4
 # Setup slack that global routing keeps in hand for the detailed router's layers and vias (ps).
 set global_route_setup_margin 25
+set detailed_route_iterations 64
 
 # Finishing
 set filler_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}

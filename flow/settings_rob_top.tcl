@@ -100,6 +100,9 @@ set routed_hold_margin 0
 set clock_bottom_layer M4
 # Setup slack that global routing keeps in hand for the detailed router's layers and vias (ps).
 set global_route_setup_margin 25
+# The router leaves about 600 markers after seven iterations along the pin edge of the middle slice of the
+# top row, and each more iteration takes four minutes, so the route ends after eight and the top goes on dirty.
+set detailed_route_iterations 8
 
 # Scan
 set scan_enable_port scan_en
