@@ -30,6 +30,8 @@ module rob_descriptor_fifo #(
   logic        refill;
   logic        from_store;
   logic        store_in;
+  logic [3:0]  count_held;
+  logic [3:0]  count_refilled;
 
   // The output register is the first entry; the store behind it holds the rest. Every arrival is written into
   // the store and the next head is chosen ahead of the host's ready, which arrives late and only enables the
@@ -39,6 +41,10 @@ module rob_descriptor_fifo #(
   assign from_store = refill && count != 4'd0;
   assign store_in = in_valid && !(refill && count == 4'd0);
   assign next_data = count != 4'd0 ? slot[read_pointer] : in_data;
+
+  // Settle the count for both outcomes of the ready, which then picks one
+  assign count_held = count + 4'(in_valid);
+  assign count_refilled = count != 4'd0 ? count - 4'd1 + 4'(in_valid) : 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -57,7 +63,7 @@ module rob_descriptor_fifo #(
       if (store_in) begin
         write_pointer <= int'(write_pointer) == STORE - 1 ? 3'd0 : write_pointer + 3'd1;
       end
-      count <= count + 4'(store_in) - 4'(from_store);
+      count <= refill ? count_refilled : count_held;
       credit <= taken;
     end
   end

@@ -74,10 +74,11 @@ module rob_ingress_lane #(
 
   assign accepted = ingress_valid && ingress_ready;
 
-  // Gate the beat, pairing and queue storage
+  // Gate the beat, pairing and queue storage. The gate opens on ready rather than on a taken beat, so that
+  // the port's valid, which arrives late, does not reach the gate's enable.
   rob_clock_gate u_gate (
     .clk         (clk),
-    .enable      (accepted || beat_valid || gate_open),
+    .enable      (ingress_ready || beat_valid || gate_open),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
