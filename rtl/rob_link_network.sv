@@ -70,11 +70,11 @@ module rob_link_network #(
   logic [BANK_COUNT-1:0] bank_credit;
 
   // Acknowledgements
-  logic [BANK_COUNT-1:0] done_valid;
-  logic [2:0]            done_engine [BANK_COUNT];
+  logic [5:0]            done_engine [BANK_COUNT];
   logic [4:0]            done_count [6];
   logic [6:0]            ack_pending [6];
   logic [5:0]            discard_ack;
+  logic [5:0]            discard_done;
 
   logic [5:0]          wake_source;
   logic [5:0]          wake_register;
@@ -317,33 +317,35 @@ module rob_link_network #(
     end
   end
 
-  // Gather link completions and pass them to their engines one a cycle
+  // Gather link completions and pass them to their engines one a cycle. Each completion, and each discarded
+  // link write, is registered first, as a one-hot engine, so that the count of each engine adds register bits
+  // without comparing engine numbers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done_valid <= '0;
+      for (int bank = 0; bank < BANK_COUNT; bank++) begin
+        done_engine[bank] <= '0;
+      end
+      discard_done <= '0;
       for (int engine = 0; engine < 6; engine++) begin
         done_count[engine] <= 5'd0;
         ack_pending[engine] <= 7'd0;
       end
     end else begin
-      done_valid <= link_done_valid;
+      discard_done <= discard_ack;
+      for (int bank = 0; bank < BANK_COUNT; bank++) begin
+        for (int engine = 0; engine < 6; engine++) begin
+          done_engine[bank][engine] <= link_done_valid[bank] && int'(link_done_engine[3*bank +: 3]) == engine;
+        end
+      end
       for (int engine = 0; engine < 6; engine++) begin
         logic [4:0] total;
-        total = 5'(discard_ack[engine]);
+        total = 5'(discard_done[engine]);
         for (int bank = 0; bank < BANK_COUNT; bank++) begin
-          if (done_valid[bank] && int'(done_engine[bank]) == engine) begin
-            total = total + 5'd1;
-          end
+          total = total + 5'(done_engine[bank][engine]);
         end
         done_count[engine] <= total;
         ack_pending[engine] <= ack_pending[engine] + 7'(done_count[engine]) - 7'(ack_pending[engine] != 7'd0);
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < BANK_COUNT; bank++) begin
-      done_engine[bank] <= link_done_engine[3*bank +: 3];
     end
   end
 
@@ -357,7 +359,8 @@ module rob_link_network #(
           wake_source[request_handle[13*engine+10 +: 3]] = 1'b1;
         end
       end
-      if (head_loaded[engine] || done_count[engine] != 5'd0 || ack_pending[engine] != 7'd0) begin
+      if (head_loaded[engine] || discard_done[engine] || done_count[engine] != 5'd0
+          || ack_pending[engine] != 7'd0) begin
         wake_source[engine] = 1'b1;
       end
       if (head_loaded[engine] && head_word[engine][25:23] < 3'd6) begin
@@ -373,9 +376,7 @@ module rob_link_network #(
       if (link_done_valid[bank] && link_done_engine[3*bank +: 3] < 3'd6) begin
         wake_source[link_done_engine[3*bank +: 3]] = 1'b1;
       end
-      if (done_valid[bank] && done_engine[bank] < 3'd6) begin
-        wake_source[done_engine[bank]] = 1'b1;
-      end
+      wake_source = wake_source | done_engine[bank];
     end
   end
 

@@ -2,12 +2,12 @@
 module rob_read_arbiter #(
   parameter int BANKS = 3
 ) (
-  input  logic                clk,
-  input  logic                rst_n,
-  input  logic [2:0]          head_valid,
-  input  logic [3*13-1:0]     head_handle,
-  input  logic [6*BANKS-1:0]  bank_busy,
-  output logic [2:0]          leave
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [2:0]            head_valid,
+  input  logic [3*6*BANKS-1:0]  head_bank,
+  input  logic [6*BANKS-1:0]    bank_busy,
+  output logic [2:0]            leave
 );
 
   localparam int BANK_COUNT = 6 * BANKS;
@@ -15,24 +15,19 @@ module rob_read_arbiter #(
   logic [1:0]            priority_first;
   logic [BANK_COUNT-1:0] held;
   logic [BANK_COUNT-1:0] hold_now;
-  logic [2:0]            routable;
+  logic [BANK_COUNT-1:0] bank [3];
   logic [2:0]            eligible;
-  int                    bank_of [3];
 
-  // Find each head's bank; a busy bank waits one cycle in two
+  // Hold a head whose bank is busy, one cycle in two
   always_comb begin
     hold_now = '0;
     for (int port = 0; port < 3; port++) begin
-      logic [4:0] target;
-      target = head_handle[13*port+8 +: 5];
-      routable[port] = target[4:2] < 3'd6 && int'(target[1:0]) < BANKS;
-      bank_of[port] = (int'(target[4:2]) * BANKS + int'(target[1:0])) % BANK_COUNT;
-      eligible[port] = head_valid[port];
-      if (routable[port] && bank_busy[bank_of[port]] && !held[bank_of[port]]) begin
-        eligible[port] = 1'b0;
-        if (head_valid[port]) begin
-          hold_now[bank_of[port]] = 1'b1;
-        end
+      logic [BANK_COUNT-1:0] waiting;
+      bank[port] = head_bank[BANK_COUNT*port +: BANK_COUNT];
+      waiting = bank[port] & bank_busy & ~held;
+      eligible[port] = head_valid[port] && waiting == '0;
+      if (head_valid[port]) begin
+        hold_now = hold_now | waiting;
       end
     end
   end
@@ -42,7 +37,7 @@ module rob_read_arbiter #(
     for (int port = 0; port < 3; port++) begin
       leave[port] = eligible[port];
       for (int other = 0; other < 3; other++) begin
-        if (other != port && eligible[other] && routable[other] && routable[port] && bank_of[other] == bank_of[port]
+        if (other != port && eligible[other] && |(bank[other] & bank[port])
             && (other + 3 - int'(priority_first)) % 3 < (port + 3 - int'(priority_first)) % 3) begin
           leave[port] = 1'b0;
         end

@@ -15,9 +15,9 @@ module rob_read_port
   output logic              read_ready,
   input  logic [12:0]       read_handle,
 
-  // Queue head, settled against the other ports
+  // Queue head and its bank, settled against the other ports
   output logic              head_valid,
-  output logic [12:0]       head_handle,
+  output logic [6*BANKS-1:0] head_bank,
   input  logic              leave,
 
   // Requests to the slices
@@ -53,11 +53,13 @@ module rob_read_port
   logic              accepted;
   logic [1:0]        slot_valid;
   logic [12:0]       slot_handle [2];
+  logic [6*BANKS-1:0] slot_bank [2];
+  logic [6*BANKS-1:0] request_bank;
+  logic [9:0]        head_address;
   logic              head;
   logic              tail;
   logic [1:0]        count;
   logic [1:0]        kept;
-  logic [2:0]        leave_slice;
   logic              leave_routable;
   logic              local_not_stored;
   logic [5:0]        queued;
@@ -86,7 +88,8 @@ module rob_read_port
   assign count = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]};
   assign tail = slot_valid[head] ? !head : head;
   assign head_valid = slot_valid[head];
-  assign head_handle = slot_handle[head];
+  assign head_address = slot_handle[head][9:0];
+  assign head_bank = slot_bank[head];
   assign kept = count + 2'(accepted);
 
   always_ff @(posedge clk) begin
@@ -105,16 +108,25 @@ module rob_read_port
     end
   end
 
+  // Decode the bank of each request as it enters, so that the heads are compared bank by bank; a handle
+  // outside the block has none
+  always_comb begin
+    request_bank = '0;
+    if (read_handle[12:10] < 3'd6 && int'(read_handle[9:8]) < BANKS) begin
+      request_bank[int'(read_handle[12:10]) * BANKS + int'(read_handle[9:8])] = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
       if (accepted && tail == 1'(slot)) begin
         slot_handle[slot] <= read_handle;
+        slot_bank[slot] <= request_bank;
       end
     end
   end
 
-  assign leave_slice = head_handle[12:10];
-  assign leave_routable = leave_slice < 3'd6 && int'(head_handle[9:8]) < BANKS;
+  assign leave_routable = |head_bank;
   assign local_not_stored = leave && !leave_routable;
 
   // Delay each request so that every column answers in the same cycle
@@ -133,7 +145,7 @@ module rob_read_port
       end else begin
         for (int slice = 0; slice < 6; slice++) begin
           if (int'(COLUMNS[2*slice +: 2]) == column) begin
-            stage_valid[0][slice / 3] <= leave && leave_routable && int'(leave_slice) == slice;
+            stage_valid[0][slice / 3] <= leave && |head_bank[slice*BANKS +: BANKS];
           end
         end
         for (int stage = 1; stage < STAGES; stage++) begin
@@ -149,7 +161,7 @@ module rob_read_port
     ) u_request (
       .clk      (clk),
       .rst_n    (rst_n),
-      .data_in  (head_handle[9:0]),
+      .data_in  (head_address),
       .data_out (request_address)
     );
 

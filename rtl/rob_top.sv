@@ -690,7 +690,7 @@ module rob_top (
 
   // Read ports
   logic [2:0]      head_valid;
-  logic [3*13-1:0] head_handle;
+  logic [3*BANK_COUNT-1:0] head_bank;
   logic [2:0]      leave;
   logic [6*3-1:0]  read_pending;
   logic [2:0]      port_free_valid;
@@ -732,7 +732,7 @@ module rob_top (
       .read_ready            (read_ready[port]),
       .read_handle           (read_handle[13*port +: 13]),
       .head_valid            (head_valid[port]),
-      .head_handle           (head_handle[13*port +: 13]),
+      .head_bank             (head_bank[BANK_COUNT*port +: BANK_COUNT]),
       .leave                 (leave[port]),
       .slice_read_valid      (request_valid),
       .slice_read_bank       (request_bank),
@@ -761,7 +761,7 @@ module rob_top (
     .clk         (clk),
     .rst_n       (read_reset_n),
     .head_valid  (head_valid),
-    .head_handle (head_handle),
+    .head_bank   (head_bank),
     .bank_busy   (east_bank_busy),
     .leave       (leave)
   );
