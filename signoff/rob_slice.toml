@@ -3,9 +3,9 @@ design = "designs/rob_slice.json"
 patience = 3
 
 [files]
-synth = "build/rob_slice/1_synth.v"
-def = "build/rob_slice/6_final.def"
-gds = "build/rob_slice/6_final.gds"
+synth = "$build/rob_slice/1_synth.v"
+def = "$build/rob_slice/6_final.def"
+gds = "$build/rob_slice/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -15,11 +15,14 @@ sdc = ["constraints/rob_slice.sdc"]
 name = "shift"
 sdc = ["constraints/rob_slice.sdc"]
 
+# The SRAMs' views without their power groups, so that the drop analysis counts only the stated SRAM power
 [[macro]]
 name = "fakeram_256x64"
+lib = { typical = "$build/tech/lib/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = { typical = "$build/tech/lib/fakeram7_256x32.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -45,3 +48,7 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+# Build folder, which a run may point at a snapshot of the layouts
+[vars]
+build = "build"

@@ -3,9 +3,9 @@ design = "designs/rob_top.json"
 patience = 4
 
 [files]
-synth = "build/rob_top/1_synth.v"
-def = "build/rob_top/6_final.def"
-gds = "build/rob_top/6_final.gds"
+synth = "$build/rob_top/1_synth.v"
+def = "$build/rob_top/6_final.def"
+gds = "$build/rob_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -15,20 +15,27 @@ sdc = ["constraints/rob_top.sdc"]
 name = "shift"
 sdc = ["constraints/rob_top.sdc"]
 
+# The SRAMs' views without their power groups, so that the drop analysis counts only the stated SRAM power
 [[macro]]
 name = "fakeram_256x64"
+lib = { typical = "$build/tech/lib/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = { typical = "$build/tech/lib/fakeram7_256x32.lib" }
 
 [[macro]]
 name = "rob_slice"
-lef = "build/rob_slice/abstract/rob_slice.lef"
-gds = "build/rob_slice/6_final.gds"
-lib = { slow = "build/rob_slice/abstract/rob_slice_SS.lib", typical = "build/rob_slice/abstract/rob_slice_TT.lib", fast = "build/rob_slice/abstract/rob_slice_FF.lib" }
+lef = "$build/rob_slice/abstract/rob_slice.lef"
+gds = "$build/rob_slice/6_final.gds"
+lib = { slow = "$build/rob_slice/abstract/rob_slice_SS.lib", typical = "$build/rob_slice/abstract/rob_slice_TT.lib", fast = "$build/rob_slice/abstract/rob_slice_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Build folder, which a run may point at a snapshot of the layouts
+[vars]
+build = "build"
