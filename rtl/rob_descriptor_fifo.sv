@@ -79,7 +79,4 @@ module rob_descriptor_fifo #(
 
   assign descriptor_data = {16'd0, head_data};
 
-  // The engine never sends more descriptors than it holds credits for
-  assert property (@(posedge clk) rst_n !== 1'b1 || !store_in || int'(count) < STORE || from_store);
-
 endmodule

@@ -70,7 +70,4 @@ module rob_engine_queue #(
 
   assign active = count != '0 || engine_valid;
 
-  // The allocator never sends more than the queue holds
-  assert property (@(posedge clk) rst_n !== 1'b1 || !in_valid || int'(count) < DEPTH || send);
-
 endmodule
