@@ -10,8 +10,8 @@ module rob_allocator #(
   input  logic [5:0]            lane_request,
   output logic [5:0]            lane_grant,
   input  logic [6*13-1:0]       quota,
-  output logic [6*14-1:0]       quota_room,
-  output logic [6*14-1:0]       reserve_room,
+  output logic [6*3-1:0]        quota_room,
+  output logic [6*3-1:0]        reserve_room,
   input  logic [5:0]            token_want,
   output logic [5:0]            token_issue,
   input  logic [6*3-1:0]        tokens,
@@ -318,12 +318,13 @@ module rob_allocator #(
     logic [2:0]  space_base;
     logic [2:0]  freed_next;
     logic [2:0]  freed;
+    logic        granted;
     logic [12:0] held_base;
     logic [13:0] limit;
-    logic [13:0] quota_when [2];
-    logic [13:0] reserve_when [2];
-    logic [13:0] quota_register;
-    logic [13:0] reserve_register;
+    logic [2:0]  quota_when [2];
+    logic [2:0]  reserve_when [2];
+    logic [2:0]  quota_register;
+    logic [2:0]  reserve_register;
 
     assign space_base = engine_space[stream] + 3'(engine_release[stream]);
 
@@ -337,20 +338,26 @@ module rob_allocator #(
       end
     end
 
-    assign held_base = held[stream] > 13'(freed) ? held[stream] - 13'(freed) : 13'd0;
+    // Add each grant to the held count a cycle late, from a register, so that the grant drives no wide
+    // multiplexer
+    assign held_base = (held[stream] > 13'(freed) ? held[stream] - 13'(freed) : 13'd0) + 13'(granted);
     assign limit = {1'b0, quota[13*stream +: 13]};
 
-    // Register the lane's quota room for the next cycle, both with and without the cell granted now, so that
-    // the grant only picks one. Frees that arrive in the next cycle count a cycle later, which only errs
-    // towards refusing.
+    // Register the lane's quota and reserve room for the next cycle, both with and without the cell granted
+    // now, so that the grant only picks one. A lane compares them with at most three cells, so they stop at
+    // seven. Frees that arrive in the next cycle count a cycle later, which only errs towards refusing.
     always_comb begin
-      for (int granted = 0; granted < 2; granted++) begin
+      for (int grant_now = 0; grant_now < 2; grant_now++) begin
         logic [13:0] quota_limit;
         logic [13:0] reserve_limit;
-        quota_limit = limit > 14'(granted) ? limit - 14'(granted) : 14'd0;
-        reserve_limit = limit + 14'(32 - granted);
-        quota_when[granted] = quota_limit > {1'b0, held_base} ? quota_limit - {1'b0, held_base} : 14'd0;
-        reserve_when[granted] = reserve_limit > {1'b0, held_base} ? reserve_limit - {1'b0, held_base} : 14'd0;
+        logic [13:0] quota_left;
+        logic [13:0] reserve_left;
+        quota_limit = limit > 14'(grant_now) ? limit - 14'(grant_now) : 14'd0;
+        reserve_limit = limit + 14'(32 - grant_now);
+        quota_left = quota_limit > {1'b0, held_base} ? quota_limit - {1'b0, held_base} : 14'd0;
+        reserve_left = reserve_limit > {1'b0, held_base} ? reserve_limit - {1'b0, held_base} : 14'd0;
+        quota_when[grant_now] = quota_left > 14'd7 ? 3'd7 : quota_left[2:0];
+        reserve_when[grant_now] = reserve_left > 14'd7 ? 3'd7 : reserve_left[2:0];
       end
     end
 
@@ -360,20 +367,22 @@ module rob_allocator #(
         engine_space_ok[stream] <= 1'b1;
         held[stream] <= 13'd0;
         freed <= 3'd0;
-        quota_register <= 14'd0;
-        reserve_register <= 14'd0;
+        granted <= 1'b0;
+        quota_register <= 3'd0;
+        reserve_register <= 3'd0;
       end else begin
         engine_space[stream] <= space_base - 3'(lane_grant[stream]);
         engine_space_ok[stream] <= lane_grant[stream] ? space_base > 3'd1 : space_base != 3'd0;
-        held[stream] <= lane_grant[stream] ? held_base + 13'd1 : held_base;
+        held[stream] <= held_base;
         freed <= freed_next;
+        granted <= lane_grant[stream];
         quota_register <= quota_when[lane_grant[stream]];
         reserve_register <= reserve_when[lane_grant[stream]];
       end
     end
 
-    assign quota_room[14*stream +: 14] = quota_register;
-    assign reserve_room[14*stream +: 14] = reserve_register;
+    assign quota_room[3*stream +: 3] = quota_register;
+    assign reserve_room[3*stream +: 3] = reserve_register;
     assign held_count[13*stream +: 13] = held[stream];
   end
 

@@ -20,8 +20,8 @@ module rob_ingress_lane #(
   input  logic [287:0]  ecc_mask,
 
   // Allocator
-  input  logic [13:0]   quota_room,
-  input  logic [13:0]   reserve_room,
+  input  logic [2:0]    quota_room,
+  input  logic [2:0]    reserve_room,
   output logic          token_want,
   input  logic          token_issue,
   output logic [2:0]    tokens,
@@ -71,6 +71,7 @@ module rob_ingress_lane #(
   logic         release_tokens;
   logic         release_match;
   logic [1:0]   ready_when;
+  logic         reserve_ready;
 
   assign accepted = ingress_valid && ingress_ready;
 
@@ -256,36 +257,41 @@ module rob_ingress_lane #(
     end
   end
 
-  // At quota, take only a waiting beat of the segment at the release sequence, within the reserve
-  assign release_match = ingress_valid && ingress_tag[23:12] == release_sequence;
-
   // Work out the next ready both for a beat taken in this cycle and for none, so that the port's valid, which
   // arrives late, only picks one. Ready holds room for every beat that can arrive before it falls, a token for
   // its cell and quota room. The partner of a lone first beat needs no token or quota of its own, and it is
   // taken after the stream is disabled so that ingress stops at a cell boundary.
   always_comb begin
+    reserve_ready = 1'b0;
     for (int taken = 0; taken < 2; taken++) begin
       logic [1:0] cells_kept;
       logic [2:0] beats_kept;
       logic       mid_cell;
-      logic       quota_ok;
+      logic       room;
+      logic       fits;
 
       cells_kept = count + 2'(pair) + 2'(taken == 1 || first_valid_next);
       beats_kept = 3'(taken) + 3'(first_valid_next) + 3'({count + 2'(pair), 1'b0});
       mid_cell = taken == 1 ? !first_valid_next : first_valid_next;
-      quota_ok = 14'(cells_kept) < quota_room || (taken == 0 && release_match && 14'(cells_kept) < reserve_room);
-      ready_when[taken] = !((idle || !enable) && lane_empty && taken == 0)
-                       && (grant ? beats_kept <= 3'd6 : beats_kept <= 3'd4)
-                       && (mid_cell || (enable && tokens_kept > 3'(cells_kept) && quota_ok));
+      room = !((idle || !enable) && lane_empty && taken == 0) && (grant ? beats_kept <= 3'd6 : beats_kept <= 3'd4);
+      fits = enable && tokens_kept > 3'(cells_kept);
+      ready_when[taken] = room && (mid_cell || (fits && 3'(cells_kept) < quota_room));
+      if (taken == 0) begin
+        reserve_ready = room && fits && 3'(cells_kept) < reserve_room;
+      end
     end
   end
+
+  // At quota, take only a waiting beat of the segment at the release sequence, within the reserve; the tag
+  // compare comes last, since the tag arrives late
+  assign release_match = ingress_valid && ingress_tag[23:12] == release_sequence;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ingress_ready <= 1'b0;
       lane_waiting <= 1'b0;
     end else begin
-      ingress_ready <= ready_when[accepted];
+      ingress_ready <= accepted ? ready_when[1] : ready_when[0] || (reserve_ready && release_match);
       lane_waiting <= slot_valid[head] && slot_hold[head];
     end
   end

@@ -409,8 +409,8 @@ module rob_top (
   // Ingress lanes
   logic [5:0]       lane_request;
   logic [5:0]       lane_grant;
-  logic [6*14-1:0]  quota_room;
-  logic [6*14-1:0]  reserve_room;
+  logic [6*3-1:0]   quota_room;
+  logic [6*3-1:0]   reserve_room;
   logic [5:0]       token_want;
   logic [5:0]       token_issue;
   logic [6*3-1:0]   tokens;
@@ -436,8 +436,8 @@ module rob_top (
       .release_sequence (lane_release_sequence[12*stream +: 12]),
       .ecc_arm          (ecc_arm[stream]),
       .ecc_mask         (ecc_mask),
-      .quota_room       (quota_room[14*stream +: 14]),
-      .reserve_room     (reserve_room[14*stream +: 14]),
+      .quota_room       (quota_room[3*stream +: 3]),
+      .reserve_room     (reserve_room[3*stream +: 3]),
       .token_want       (token_want[stream]),
       .token_issue      (token_issue[stream]),
       .tokens           (tokens[3*stream +: 3]),
