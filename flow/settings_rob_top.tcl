@@ -100,8 +100,8 @@ set routed_hold_margin 0
 set clock_bottom_layer M4
 # Setup slack that global routing keeps in hand for the detailed router's layers and vias (ps).
 set global_route_setup_margin 25
-# The router leaves about 600 markers after seven iterations along the pin edge of the middle slice of the
-# top row, and each more iteration takes four minutes, so the route ends after eight and the top goes on dirty.
+# The route ends after eight iterations, so that a top that does not close still reaches its ECO and GDS. One
+# netlist stalled near 600 markers at the pin edge of the middle slice of the top row, at four minutes an iteration.
 set detailed_route_iterations 8
 
 # Scan
