@@ -311,13 +311,26 @@ module rob_tb;
   int latency_max = 0;
   longint latency_sum = 0;
   int latency_count = 0;
+  int latency_uncontended = -1;
   int reads_done = 0;
   int slices_seen [STREAMS];
   int stale_checks = 0;
   int same_bank_cycles = 0;
   int three_port_cycles = 0;
   bit reread = 0;
+  bit reread_handles [int];
   int descriptors_seen = 0;
+
+  // Reads of guessed handles, sweeping the low entries of one bank
+  localparam int SCAVENGED = -2;
+  localparam int SCAVENGE_ENTRIES = 16;
+  bit scavenging = 0;
+  int scavenge_stream = 0;
+  int scavenge_slice = 0;
+  int scavenge_bank = 0;
+  int scavenge_next = 0;
+  int scavenge_hits = 0;
+  int scavenge_misses = 0;
   int descriptor_mode [STREAMS];
   bit descriptor_waiting [STREAMS];
   logic [63:0] descriptor_held [STREAMS];
@@ -438,10 +451,72 @@ module rob_tb;
     state = streams[s];
     if (count == 0 && (head != 0 || bytes != 0))
       fail($sformatf("%s has no cells but head 0x%04h and %0d bytes", where, head, bytes));
-    if (count == 0)
+    if (count == 0) begin
       retire(segment);
-    else
+    end else if (segment.scavenged) begin
+      if (head != segment.scavenged_handle)
+        fail($sformatf("%s names head 0x%04h, but its cell was read from 0x%04h", where, head,
+                       segment.scavenged_handle));
+      retire(segment);
+    end else begin
       offer_handle(head, state.segment_ids[sequence_number & 12'hFFF], 0);
+    end
+  endfunction
+
+  function automatic read_t scavenge_request();
+    read_t request;
+    request.handle = scavenge_slice << 10 | scavenge_bank << 8 | scavenge_next;
+    request.segment = SCAVENGED;
+    request.position = 0;
+    request.expect_not_stored = 0;
+    request.either = 0;
+    request.accept_cycle = 0;
+    scavenge_next = (scavenge_next + 1) % SCAVENGE_ENTRIES;
+    return request;
+  endfunction
+
+  // A guessed handle finds nothing, or a single-cell segment that no read has returned yet
+  function automatic void check_scavenged(int r, read_t request);
+    segment_c segment;
+    int sequence_number;
+    int index;
+    string where;
+    if (resp_status[r] == READ_NOT_STORED) begin
+      scavenge_misses++;
+      return;
+    end
+    sequence_number = resp_tag[r][23:12];
+    index = resp_tag[r][11:7];
+    where = $sformatf("port %0d read of guessed handle 0x%04h", r, request.handle);
+    segment = find_segment(scavenge_stream, sequence_number);
+    if (segment == null || segment.scavenged || segment.cells != 1 || index != 0 || !segment.linked[0]) begin
+      fail($sformatf("%s returned sequence %0d cell %0d (status %0d), which no entry should hold", where,
+                     sequence_number, index, resp_status[r]));
+      return;
+    end
+    if (resp_status[r] != READ_CLEAN)
+      fail($sformatf("%s returned status %0d", where, resp_status[r]));
+    if (resp_tag[r] !== make_tag(sequence_number, 0, 1, segment.linked_bytes[0]))
+      fail($sformatf("%s returned tag 0x%06h for sequence %0d", where, resp_tag[r], sequence_number));
+    if (resp_data[r] !== cell_payload(scavenge_stream, sequence_number, 0, segment.linked_copy[0]))
+      fail($sformatf("%s returned wrong data for sequence %0d", where, sequence_number));
+    segment.scavenged = 1;
+    segment.scavenged_handle = request.handle;
+    scavenge_hits++;
+    reads_done++;
+    cells_read[scavenge_stream]++;
+
+    // Its descriptor has been taken, so its head waits in the pool
+    if (segment.released) begin
+      if (segment.head != request.handle)
+        fail($sformatf("%s returned sequence %0d, whose descriptor names head 0x%04h", where, sequence_number,
+                       segment.head));
+      for (int i = ready_pool.size() - 1; i >= 0; i--)
+        if (ready_pool[i].handle == request.handle)
+          ready_pool.delete(i);
+      live_handle.delete(request.handle);
+      retire(segment);
+    end
   endfunction
 
   function automatic void check_response(int r, int handle_unused);
@@ -468,6 +543,19 @@ module rob_tb;
       latency_max = cycle - request.accept_cycle - 1;
     latency_sum += cycle - request.accept_cycle - 1;
     latency_count++;
+
+    // Every uncontended read takes the same number of cycles
+    if (host_mode == 2) begin
+      if (latency_uncontended < 0)
+        latency_uncontended = cycle - request.accept_cycle - 1;
+      else if (cycle - request.accept_cycle - 1 != latency_uncontended)
+        fail($sformatf("%s took %0d cycles without contention, others %0d", where,
+                       cycle - request.accept_cycle - 1, latency_uncontended));
+    end
+    if (request.segment == SCAVENGED) begin
+      check_scavenged(r, request);
+      return;
+    end
     if (request.expect_not_stored) begin
       stale_checks++;
       if (status != READ_NOT_STORED)
@@ -487,8 +575,10 @@ module rob_tb;
     end
     live_handle.delete(request.handle);
     reads_done++;
-    if (reread)
+    if (reread) begin
       offer_stale(request.handle);
+      reread_handles[request.handle] = 1;
+    end
     if (!segment_by_id.exists(request.segment)) begin
       fail($sformatf("%s belongs to a retired segment", where));
       return;
@@ -661,6 +751,14 @@ module rob_tb;
         1: descriptor_ready[s] = 0;
         default: descriptor_ready[s] = $urandom_range(0, 1);
       endcase
+
+    // Guessed handles on ports 1 and 2
+    if (scavenging)
+      for (int r = 1; r < PORTS; r++)
+        if (!port_has[r]) begin
+          port_current[r] = scavenge_request();
+          port_has[r] = 1;
+        end
 
     // Read requests, spread over banks unless a clash is asked for
     outstanding_total = 0;
@@ -1203,6 +1301,24 @@ module rob_tb;
     finish_run();
   endtask
 
+  // Hold the oldest segment open until the rest of the window is complete, so that every complete flag is set
+  // when the release starts, then release the whole window
+  task automatic window_lap(int s, int first);
+    segment_c held;
+    held = new_segment(s, first, 2, 5);
+    queue_cell(s, first, 0, 0, 32, 0);
+    for (int q = 1; q < 256; q++)
+      void'(queue_segment(s, first + q, 1, 1 + q % 32));
+    wait_lane_empty(s, 2000);
+    wait_cycles(50);
+    if (release_expected[s] != (first & 12'hFFF))
+      fail($sformatf("stream %0d released up to %0d past its open segment %0d", s, release_expected[s],
+                     first & 12'hFFF));
+    queue_cell(s, first, 1, 1, 5, 0);
+    wait_released(s, first + 255, 2000);
+    $display("cycle %0d: stream %0d released a full window from sequence %0d", cycle, s, first & 12'hFFF);
+  endtask
+
   // Duplicates, window drops, cells held ahead of the window, malformed segments
   task automatic test_drops();
     int start [STREAMS];
@@ -1212,6 +1328,7 @@ module rob_tb;
     watchdog_cycles = 16000;
     power_on_reset();
     random_starts(start);
+    start[0] = 65 + 256 * $urandom_range(0, 15);
     start[1] = 4000;
     enable_all(start);
 
@@ -1269,6 +1386,11 @@ module rob_tb;
     wait_released(2, base + 3, 2000);
     queue_cell(2, base + 1, 8, 0, 32, 0);
     queue_cell(2, base + 2, 4, 0, 32, 0);
+
+    // Stream 0 laps its window from sequence 68 (mod 256)
+    wait_lane_empty(0, 2000);
+    wait_released(0, start[0] + 2, 2000);
+    window_lap(0, start[0] + 3);
 
     // The window of stream 1 is full, so its lane must refuse for a long time
     wait_cycles(800);
@@ -1390,6 +1512,23 @@ module rob_tb;
              released_by_status[1][1], released_by_status[2][1], released_by_status[3][1], released_by_status[4][1],
              released_by_status[5][1]);
     check_counters(1);
+
+    // A timeout of two cycles takes loop slots from a stream at full rate, which must then wait without
+    // losing a cell. Whether a late cell counts as a duplicate or a window drop depends on when the
+    // release went out, so the drop counters are not compared.
+    reg_write(REG_TIMEOUT, 2);
+    wait_config();
+    timeouts_allowed[0] = 1;
+    generator_next[0] = release_expected[0];
+    start_generator(0, 4, 32);
+    wait_cycles(1500);
+    drain(4000);
+    reg_write(REG_TIMEOUT, TIMEOUT_RESET);
+    wait_config();
+    timeouts_allowed[0] = 0;
+    $display("cycle %0d: stream 0 released %0d segments by timeout at a timeout of 2 cycles", cycle,
+             released_by_status[0][STATUS_TIMEOUT]);
+    check_counters(0);
     finish_run();
   endtask
 
@@ -1462,14 +1601,23 @@ module rob_tb;
       end
     drain(2000);
     host_reading = 0;
-    for (int q = 0; q < 4; q++)
+    for (int q = 0; q < 4; q++) begin
+      void'(queue_segment(0, generator_next[0]++, 6, 11));
       void'(queue_segment(3, generator_next[3]++, 6, 11));
+    end
+    wait_lane_empty(0, 1000);
     wait_lane_empty(3, 1000);
     wait_cycles(100);
     reread = 1;
     host_reading = 1;
     drain(2000);
     reread = 0;
+
+    // With the buffer empty, the entries just read are free in every bank of their slice
+    foreach (reread_handles[handle])
+      for (int bank = 0; bank < BANKS; bank++)
+        offer_stale(handle & ~(3 << 8) | bank << 8);
+    drain(2000);
     $display("cycle %0d: %0d reads of entries not stored", cycle, stale_checks);
 
     // Frees of duplicates meet queued writes while all ports read
@@ -1708,15 +1856,25 @@ module rob_tb;
     bit resp;
     stream_c state;
     int accepted_before;
+    int first_before;
+    segment_c segment;
     watchdog_cycles = 16000;
     power_on_reset();
     random_starts(start);
     enable_all(start);
     reg_write(REG_TIMEOUT, 32'h0FED);
     reg_write(stream_register(1, REG_QUOTA), 720);
-    for (int s = 0; s < STREAMS; s++)
+    for (int s = 1; s < STREAMS; s++)
       start_generator(s, 4, 32);
+
+    // Stream 0 leaves the first cell of every segment in its window in the contexts
+    first_before = start[0];
+    for (int q = 0; q < 256; q++) begin
+      segment = new_segment(0, first_before + q, 2, 7);
+      queue_cell(0, first_before + q, 0, 0, 32, 0);
+    end
     wait_cycles(1500);
+    wait_lane_empty(0, 200);
 
     // Reset with stream 2 between the two beats of a cell
     while (!(lane_busy[2] && lane_beat[2] == 1))
@@ -1726,6 +1884,7 @@ module rob_tb;
         old_handles.push_back(ready_pool[i].handle);
     for (int s = 0; s < STREAMS; s++)
       start[s] = (generator_next[s] + 1 + s) & 12'hFFF;
+    start[0] = first_before & 12'hFFF;
     $display("cycle %0d: core reset in mid-traffic, during a snapshot", cycle);
     fork
       begin
@@ -1783,6 +1942,10 @@ module rob_tb;
       state.lane_queue.push_back(stray);
       void'(queue_segment(0, start[0] + 1, 2, 21));
     end
+
+    // The same sequences again, whose contexts the reset left in the SRAMs, start empty
+    for (int q = 2; q < 256; q++)
+      void'(queue_segment(0, start[0] + q, 2, 7));
 
     // Handles from before the reset are no longer stored
     foreach (old_handles[i])
@@ -1963,6 +2126,28 @@ module rob_tb;
     $display("cycle %0d: %0d reads found their entry already read", cycle, stale_checks);
     if (stale_checks != 4)
       fail($sformatf("%0d of 4 second reads of one handle returned status 3", stale_checks));
+
+    // Guessed handles of one bank at a time, read every cycle, so that they meet cell writes in the
+    // write queue and in the cycle the write arrives
+    host_reading = 0;
+    scavenge_stream = 0;
+    scavenge_slice = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      scavenge_bank = bank;
+      scavenging = 1;
+      for (int q = 0; q < 150; q++)
+        void'(queue_segment(0, generator_next[0]++, 1, 1 + q % 32));
+      wait_lane_empty(0, 1000);
+      wait_cycles(30);
+    end
+    scavenging = 0;
+    wait_cycles(40);
+    host_reading = 1;
+    drain(3000);
+    $display("cycle %0d: guessed handles found %0d cells and %0d empty entries", cycle, scavenge_hits,
+             scavenge_misses);
+    if (scavenge_hits == 0)
+      fail("no guessed handle found a cell");
     check_counters(1);
     finish_run();
   endtask

@@ -125,6 +125,8 @@ package rob_tb_pkg;
     int head;
     int reads_done;
     int release_cycle;
+    bit scavenged;
+    int scavenged_handle;
 
     function new(int stream_value, int sequence_start, int cells_value, int last_bytes_value);
       stream = stream_value;
