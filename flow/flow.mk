@@ -55,13 +55,13 @@ endef
 GDS_LEFS_rob_slice = $(SRAM_LEF)
 GDS_LEFS_rob_top = $(BUILD)/rob_slice/abstract/rob_slice.lef
 GDS_BLOCKS_rob_top = $(BUILD)/rob_slice/6_gds.stamp
-GDS_CELLS_rob_top = $(BUILD)/rob_slice/6_final.gds
+GDS_BLOCK_FILES_rob_top = $(BUILD)/rob_slice/6_final.gds
 define gds_run
 $(BUILD)/$(1)/6_gds.stamp: $(BUILD)/$(1)/6_gds.key
 	@echo "flow: $(1) gds"
 	@rm -f $$@
 	@python3 flow/gds.py --def $(BUILD)/$(1)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(TECH_LEF) $(CELL_LEF) $(GDS_LEFS_$(1)) --gds $(CELL_GDS) $(GDS_CELLS_$(1)) --allow-empty 'fakeram.*' \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(GDS_LEFS_$(1)) --gds $(CELL_GDS) --blocks $(GDS_BLOCK_FILES_$(1)) --allow-empty 'fakeram.*' \
 	  --top $(1) --out $(BUILD)/$(1)/6_final.gds > $(BUILD)/$(1)/logs/6_gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/6_gds.log; exit 1; }
 	@tail -1 $(BUILD)/$(1)/logs/6_gds.log
