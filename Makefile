@@ -236,3 +236,15 @@ ci-check-flow-bad:
 .PHONY: clean
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(TECH_DIR)
+
+# Whole sign-off: every level rebuilt from an empty build folder to GDS, the sign-off command at each level
+# (the slice first, since the top's run reads its verdict), then the project's own checks; every step runs,
+# and the target fails if any of them did
+.PHONY: signoff
+signoff:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(TECH_DIR)
+	$(MAKE) route handoff
+	status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
