@@ -1,0 +1,136 @@
+Continuous integration
+======================
+
+CI runs ``make test`` on every landing. You start it the way CI does with ``bash .ci/run`` in a clean
+checkout that has the shared folder beside it. The script installs the packages that the checks use, points
+the ``build`` link at a folder of its own (``build/ci`` of the team's build folder), empties that folder and
+runs ``make test`` with four threads. Each step prints its time, and the list of times is kept in
+``build/ci/times.txt`` of the run.
+
+``make test`` runs sign-off's ``lock``, ``design`` and ``bench`` checks on both levels, then ``ci-flow``:
+
+#. synthesis and the whole flow of the slice through detailed routing, the final DEF, GDS and its views;
+#. synthesis of the top, which then reads the slice's views, and the top's flow through detailed routing,
+   while the slice's checks run beside it;
+#. the checks of the top, and the flow check on its failing case.
+
+The checks of each level are the floorplan and scan check on the placed layout, the SLVT share of the last
+layout, the flow check (``scripts/check_flow``), the equivalence of the last netlist with the RTL
+(``make equiv-final``) and ``signoff run --early`` on the placed DEF. A level whose flow stops before its
+final netlist has the netlist of its placed layout proved instead. The flow check judges the routed layout,
+or the last stage that a level reached, and passes only where every finding is on the list of open items.
+
+The layouts at both levels take ``ROUTE_THREADS`` from the thread count, so that no tool of a CI run takes
+more than four threads.
+
+Run of commit c634feb
+---------------------
+
+This run started from an empty build folder while a whole sign-off of the slice and other runs of the top's
+flow shared the machine. It took 47 minutes 48 seconds. The top's layout is the longest step, and its
+detailed routing alone took about 20 of its 26 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (s)
+     - result
+   * - ``rob_slice`` sign-off checks (lock, design, bench)
+     - 214
+     - pass
+   * - ``rob_top`` sign-off checks (lock, design, bench)
+     - 218
+     - pass
+   * - ``rob_slice`` synthesis
+     - 20
+     - pass
+   * - ``rob_slice`` layout, final DEF, GDS and views
+     - 286
+     - pass
+   * - ``rob_top`` synthesis
+     - 47
+     - pass
+   * - ``rob_slice`` floorplan check
+     - 3
+     - pass
+   * - ``rob_slice`` SLVT check
+     - 2
+     - pass (3.1 %)
+   * - ``rob_slice`` flow check
+     - 94
+     - pass, nothing found
+   * - ``rob_slice`` equivalence of ``6_final.v``
+     - 35
+     - proved
+   * - ``rob_slice`` early sign-off
+     - 364
+     - partial, nothing failed
+   * - ``rob_top`` layout, final DEF, GDS and views
+     - 1538
+     - routed, 0 router violations, 0 overflow
+   * - ``rob_top`` floorplan check
+     - 2
+     - pass
+   * - ``rob_top`` SLVT check
+     - 7
+     - pass (15.9 %)
+   * - ``rob_top`` equivalence of ``6_final.v``
+     - 76
+     - proved
+   * - ``rob_top`` flow check
+     - 208
+     - fail, setup slack not on the list
+   * - ``rob_top`` early sign-off
+     - 536
+     - fail, ``sdc`` item ``input_delay/func``
+   * - flow check on its failing case
+     - 15
+     - failed, as it must
+
+The top routed for the first time in CI at this commit. Its final report gives:
+
+.. code-block:: text
+
+   stage final
+   worst slack -29.7 ps
+   worst hold slack 5.5 ps
+   router violations 0
+   overflow 0
+
+The routed ECO took the worst setup slack from -36.9 ps to -29.7 ps and the worst hold slack from -0.8 ps to
+5.5 ps. The flow check then found one item, and the early sign-off of the top one more:
+
+.. code-block:: text
+
+   check_flow: rob_top: setup slack at SS -29.7 ps, total -140.2 ps (6_final.rpt): NOT LISTED
+   FAIL  sdc          20 of 21 items passed, 533 s
+           fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 21 more: no [[timing.port]]
+           gives input_ns (the SDC has [0, 0.4] ns as written at SS)
+
+Both are open items, with the keys ``flow_rob_top_setup`` and ``early/rob_top:sdc:input_delay/func``. Sign-off
+refuses to run while both ``tb/pending`` and ``signoff/pending`` exist, even where one of them is empty, so the
+two rows belong in whichever of the two files the project keeps. Until they stand there, CI fails at these two
+steps.
+
+Run with the two rows
+---------------------
+
+A second run of ``make test`` on a fresh clone of the same commit, at the same path and with an empty home
+folder, kept the first run's build folder, with the two rows added to ``tb/pending`` in the clone alone. Every
+stage of both flows was found up to date, and the checks ran again. It passed in 23 minutes 24 seconds, the
+top's flow check with ``1 found, 1 listed, 0 not listed`` and its early sign-off as ``SIGNOFF PARTIAL`` with
+``sdc`` open. No run with the rows committed has been made.
+
+Notes
+-----
+
+The technology set-up writes absolute paths of the checkout into ``build/tech/tech.tcl``, and every stage's key
+holds that file. A checkout at another path therefore runs every stage again, which is why CI empties its
+folder and starts cold rather than keeping results between runs.
+
+The run takes the four-thread limit for every tool, detailed routing included. The two ``bench`` checks run
+the same testbench, once for each level, and take 7 minutes between them before the flow starts. The run is
+well inside the limit of 180 minutes but above the aim of 30. The top's detailed routing and the two early
+sign-off runs (6 and 9 minutes) set the time, and more routing threads on a machine that CI has to itself
+would shorten the longest of them.
