@@ -2,9 +2,10 @@ Continuous integration
 ======================
 
 CI runs ``make test`` on every landing. You start it the way CI does with ``bash .ci/run`` in a clean
-checkout that has the shared folder beside it. The script installs the packages that the checks use, points
-the ``build`` link at a folder of its own (``build/ci`` of the team's build folder), empties that folder and
-runs ``make test`` with four threads. Each step prints its time, and the list of times is kept in
+checkout that has the shared folder beside it. The script installs the packages that the checks use, empties
+the checkout's own ``build`` folder and runs ``make test`` with four threads. Where ``build`` is a link to the
+team's build folder, the script points it at ``build/ci`` below that folder first, so that the team's results
+stay. Each step prints its time, and the list of times is kept in
 ``build/ci/times.txt`` of the run.
 
 ``make test`` runs sign-off's ``lock``, ``design`` and ``bench`` checks on both levels, then ``ci-flow``:
