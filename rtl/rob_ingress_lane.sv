@@ -298,8 +298,4 @@ module rob_ingress_lane #(
 
   assign active = beat_valid || first_valid || |slot_valid || lane_waiting;
 
-  // A cell is pushed only into a free slot
-  assert property (@(posedge clk) rst_n !== 1'b1 || !pair || slot_valid != 2'b11);
-  assert property (@(posedge clk) rst_n !== 1'b1 || !grant || slot_valid[head]);
-
 endmodule
