@@ -34,11 +34,13 @@ Levels and sizes
      - 47,000 cells
      - 21 (17 of 256x64, 4 of 256x32)
 
-The block is about 317,000 cells and 126 SRAMs. The sizing parameter is ``BANKS``, the number of cell-buffer
-banks in a slice. It has a range of 1 to 4 and is planned at 3. A slice holds ``3 + 6*BANKS`` SRAMs. ``BANKS`` is
-a parameter of ``rob_slice`` whose default is set in the RTL, and no instance overrides it. After the first
-synthesis, you set it within its range to the value that brings the cell count of the block nearest 317,000,
-and you check there that each level stays within what sign-off can run (about 110,000 cells in one level).
+The block is planned at about 317,000 cells and 126 SRAMs. The sizing parameter is ``BANKS``, the number of
+cell-buffer banks in a slice. It has a range of 1 to 4 and is set to 3. A slice holds ``3 + 6*BANKS`` SRAMs.
+``BANKS`` is a parameter of ``rob_slice`` whose default is set in the RTL, and no instance overrides it.
+``rob_top`` holds the same value as a localparam, and the two must agree.
+
+The first synthesis gave 35,836 cells a slice and 77,668 at the top, 292,684 in all (First synthesis, Cell
+counts). The top lies well above its estimate, because most of it is registers.
 
 At ``BANKS`` = 3 the buffer holds 18 banks of 256 entries, 4,608 cells in all. A stream may hold a sixth of
 them, 768, of which 32 form its reserve (see Allocator).
@@ -87,20 +89,23 @@ qualified by a synchronized signal.
 
 Both resets are active low and asserted asynchronously. Each is released through ``rob_reset_sync`` in its own
 domain. All other flops have a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The slices
-see only ``clk`` and a synchronous ``rst_n`` that a register of the top drives. All flops except the reset
-synchronizers are on scan chains, and no chain mixes the two clock domains. The ASAP7 scan flop has only a QN
-output, so the chains invert.
+see only ``clk`` and a synchronous ``rst_n`` that a register of the top drives. The top's core logic is reset one
+edge after the synchronized core reset falls. On release, the slices leave reset two cycles before the top's
+logic, so that they can take the first transfer. All flops except the reset synchronizers are on scan chains,
+and no chain mixes the two clock domains. The ASAP7 scan flop has only a QN output, so the chains invert.
 
 There are 30 chains. Chains ``4s`` to ``4s+3`` are the four chains of ``u_slice<s>``, chains 24 to 28 are the
-top's core chains, and chain 29 is the fabric chain. No chain ends on the first stage of a synchronizer.
+top's core chains, and chain 29 is the fabric chain. No chain ends on the first stage of a synchronizer. The
+chains are stitched in layout. In the RTL the slices' ``scan_out`` and the top's ``scan_out[29:24]`` are tied to
+zero.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 A core reset clears all core-domain flops, including the context valid bits, and returns all handles to the
 free bitmaps. While it lasts, the outputs ``ingress<s>_ready``, ``read<r>_ready``, ``descriptor<s>_valid`` and
-``read<r>_resp_valid`` are all low. All functional clock gates are open during the reset and for 16 cycles after it,
-so that synchronous reset reaches flops behind a gate.
+``read<r>_resp_valid`` are all low. All functional clock gates are open during the reset and for 16 cycles after
+it, so that synchronous reset reaches flops behind a gate.
 
 The AHB configuration lives in the fabric domain, survives the core reset and is copied to the core again once
 the reset ends. The stream enables are the exception. Each stream comes out of a core reset disabled, with its
@@ -148,13 +153,14 @@ For a cell of sequence ``q`` on a stream whose release sequence is ``R``, let ``
      - accepted and linked into context ``q mod 256``
    * - 256 to 2047
      - ahead of the window
-     - held in the lane with ``ingress<s>_ready`` low until the window reaches it
+     - held in the lane until the window reaches it
    * - 2048 to 4095
      - behind the window
      - dropped by the engine, counted in WINDOW_DROPS, handle freed
 
 The lane judges "ahead" from a delayed copy of the release sequence, which is never newer than the engine's, so
-it can only err towards holding a cell.
+it can only err towards holding a cell. The engine itself drops every cell with ``d`` of 256 or more as a window
+drop. A cell ahead of the window never reaches it, because the lane does not pass one.
 
 A segment holds up to 32 cells. Its cells are linked in arrival order, so the host places each cell by the index
 in its returned tag and follows ``next`` exactly ``count - 1`` times from the head in the descriptor. The last cell's
@@ -178,22 +184,33 @@ Ingress lanes (top, west band)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each stream has one lane. The lane registers each beat at the edge, pairs two beats into a 256-bit cell, encodes
-SEC-DED (four (72,64) words and the (32,26) header code), applies any armed ECC injection and asks the allocator
-for a handle. A lane takes a beat every cycle, so a stream delivers one cell every two cycles. It holds a cell
-ahead of the window and raises ``lane_waiting`` to the home slice while it does.
+SEC-DED (four (72,64) words and the (32,26) header code), applies any armed ECC injection and queues the cell in
+a two-slot queue. A lane takes a beat every cycle, so a stream delivers one cell every two cycles. The head cell
+is copied into a launch register while it waits for its grant. The lane holds a cell ahead of the window, which
+then asks for no handle, and raises ``lane_waiting`` to the home slice while it does.
+
+A lane admits a cell only against a token, a pooled handle that the allocator has reserved for it. It holds up
+to four tokens and returns them when the stream goes idle or is disabled. ``ingress<s>_ready`` is a register
+computed from the lane's beat room, tokens, quota room and enable, by the rules of Piapiac-ROB interface,
+Ingress. The lane's copy of the stream enable is 10 cycles behind the core's copy.
 
 Allocator (top)
 ~~~~~~~~~~~~~~~
 
 The allocator keeps a pool of up to eight free handles for each of the 18 banks, which each bank refills from
 its free bitmap. A pooled handle is already marked in use in the bitmap. The allocator also holds four write
-credits for each bank, one for each entry of the write queue of the bank.
+credits for each bank, one for each entry of the write queue of the bank. Engine requests pass through a
+six-entry queue at the home column, which holds the slice's four engine credits.
 
-A cell goes to its home slice, rotating over the home banks. If the home slice has no pooled handle and credit,
-or its crossbar output is taken this cycle, the cell goes to the next slice in a fixed rotation that has all
-three. With no handle anywhere, ``ingress<s>_ready`` falls.
+Tokens are handed out against pooled handles that no lane holds yet. The room for them is registered and lags
+the fills and token returns by two cycles, so a handle is never counted twice. Every asking lane gets a token
+while the room is at least 6, one lane a cycle gets one in turn while it is 1 to 5, and none does at 0.
 
-Each stream has a count of cells held, which rises when a cell is accepted and falls on each free, whether by
+A granted cell goes to its home slice, rotating over the home banks. If the home slice has no pooled handle and
+credit, or its crossbar output is taken this cycle, the cell goes to the next slice in a fixed rotation that has
+all three. A grant spends one token.
+
+Each stream has a count of cells held, which rises a cycle after each grant and falls on each free, whether by
 read or by drop. The stored header carries the stream of the cell, so a free names the stream that held it.
 When the count reaches the QUOTA of the stream, the lane accepts only cells of the segment at the release sequence,
 for which 32 further handles are reserved. The cell that the oldest segment waits for is therefore accepted when
@@ -204,9 +221,9 @@ Crossbar (top, spine)
 
 The crossbar has six inputs and six outputs, one to the cell write port of each slice. Each output carries one
 288-bit stored cell, its 32-bit header and its handle a cycle, so a slice can take its own stream and one steered
-stream at full rate. In the same cycle the tag and handle go to the engine of the home slice. The cell write
-reaches the slice no later than its engine request, so a cell is in an SRAM or the write queue of its bank before its
-descriptor can leave.
+stream at full rate. In the same cycle the tag and handle go towards the engine of the home slice. A cell write
+reaches its slice 1 to 3 cycles after the grant, by column, and never later than its engine request, so a cell is
+in an SRAM or the write queue of its bank before its descriptor can leave.
 
 Banks (slice)
 ~~~~~~~~~~~~~
@@ -217,10 +234,8 @@ requests. An entry is free, pooled or stored.
 
 A read uses all six SRAMs of its bank and always takes the bank in the cycle after it enters the slice. A cell
 write that meets a read waits in the write queue, and a link write waits in the link queue until a cycle with no
-read. An entry counts as stored from the cycle its cell write enters the slice, queue included. A read or free
-that finds the write of its entry still queued takes the queued cell (a read returns it), cancels the write and
-returns its credit. A read of an entry whose link write is still queued returns the queued next handle. A read or
-free of an entry that is not stored changes nothing, and the read returns status 3.
+read. The rules for an entry that a read, a free and a write meet on are given in Piapiac-ROB interface, Slice
+ports.
 
 ``bank_busy`` is high while either queue holds three or more entries. The east edge then holds reads to that
 bank for a cycle, so that neither queue starves.
@@ -237,41 +252,29 @@ value without a bypass, and each SRAM is busy in each cycle at full rate.
 A cell that is not the first of its segment issues a link write ``next[old tail] = new handle`` to the link
 network. When a segment completes, the engine writes its descriptor into the 256x64 staging SRAM at the context
 index and sets the complete flag of the context (one of 256 flops). The release pointer advances over the complete
-flags in order. It releases a segment only after all link writes issued up to the completion of that segment have
-been acknowledged, which two epoch counters track, so a host that reads right after the descriptor always finds
-the links written. It reads the staging SRAM only while it holds a credit for the east-edge descriptor FIFO.
+flags in order. Each staged descriptor carries, in bits ``[63:48]``, the count of link writes that the engine had
+issued up to the completion of its segment, and the segment is released once the count of acknowledgements
+reaches that number. These bits leave the slice as zero. The top delivers the link writes of each engine to the
+banks in issue order, and a read finds a link that is still in a link queue, so the acknowledgements may return
+in any order and a host that reads right after the descriptor always finds the links. The engine reads the
+staging SRAM only while it holds a credit for the east-edge descriptor FIFO.
 
-The engine drops a cell, counts it and frees its handle in these cases:
-
-.. list-table::
-   :header-rows: 1
-
-   * - case
-     - counter
-   * - behind the window
-     - WINDOW_DROPS
-   * - index already held
-     - DUPLICATES
-   * - index beyond a known last index
-     - DUPLICATES
-   * - context of the segment closed by a timeout or as malformed
-     - DUPLICATES
-
-A last cell whose index lies below an index already held, or a second last cell with another index, makes the
-segment malformed. That cell is still linked and counted in the descriptor. The context is written back closed,
-the segment counts as complete and is released in its turn with status 2, and MALFORMED counts it once. Later
-cells of the segment are dropped and freed, so each cell that the descriptor names can be read and freed by the
-host.
+The engine drops a cell, counts it and frees its handle in the cases that Piapiac-ROB interface, Ingress, lists.
+A last cell whose index lies below an index already held, or below a known last index, makes the segment
+malformed. That cell is still linked and counted in the descriptor. The context is written back closed, the
+segment counts as complete and is released in its turn with status 2, and MALFORMED counts it once. Later cells
+of the segment are dropped and freed, so each cell that the descriptor names can be read and freed by the host.
 
 Timeout
 ~~~~~~~
 
-Each stream has a timer that counts core cycles while the segment at the release sequence is incomplete and the
-stream has either an unreleased cell in some context or a cell waiting in its lane. It restarts when the
-release sequence advances. The timer of an idle stream does not run. When the timer reaches TIMEOUT, the engine takes
-one loop slot from its stream, reads the context, writes it back closed and releases what has arrived with
-status 1. A segment with no cells is released with a cell count of 0, and its head is then meaningless.
-TIMEOUTS counts each such release.
+Each stream has a timer. It counts a core cycle only while the stream has started (its start sequence is
+loaded), TIMEOUT is not 0, the segment at the release sequence is incomplete, and either a segment holding cells
+is unreleased or ``lane_waiting`` is high. In any other cycle it holds its count, so the timer of an idle stream
+does not run. It clears when the release sequence advances or is loaded. After TIMEOUT counted cycles, the
+engine takes the next loop slot for the timeout, reads the context, writes it back closed and releases what has
+arrived with status 1. A segment with no cells gives a descriptor with count 0, byte count 0 and head 0, and its
+context is closed. TIMEOUTS counts each such release.
 
 TIMEOUT resets to 0x1000 (4,096 cycles, about 3.7 us). Writing 0 disables it. A stream whose quota then fills
 with incomplete segments stops until software acts.
@@ -372,20 +375,22 @@ The slice area follows from its SRAMs and cells at 62% utilization:
    * - sum over 0.62
      - about 32,000 um2
 
-The height comes from the SRAM rows. The SRAMs stand in three rows of seven, each 42 um deep, behind a logic band
-about 42 um deep along the pin edge, which gives 168 um. The width is then 32,000 / 168, or 190 um. The slice is
-190 x 168 um.
+The width is fixed at 190.08 um. The flow takes the height from the 62% utilization target, counting the
+synthesized cells, the scan flops and 5% for taps and repair buffers, and never less than the SRAM rows and a
+logic band of 42 um. The slice is 190.08 x 169.02 um.
 
-Each row holds the six SRAMs of one bank and one engine SRAM. The macros of a row are placed in back-to-back pairs, so
-each vertical channel of at least 14 um serves two pin edges and holds the registers of that bank and the hold
-buffers of the SRAM inputs. A row of six 256x64 and one 256x32 is 108.7 um of macros, and with four channels of
-14 um it is 164.7 um, which leaves 25 um of the 190 um for the logic beside it. Rows narrower than 14 um next to
-a macro are blocked, because they get no taps.
+The SRAMs stand in three rows of seven at a pitch of 42.288 um, bank 0 next to the logic band, which runs along
+the north edge. Each row holds the five data SRAMs of one bank, one engine SRAM in the sixth place and the bank's
+next-handle SRAM. The rows are 0.288 um apart, because the lowest pin of a macro lies 48 nm above its edge and
+the router cannot reach it beside an abutted macro. The macros of a row are placed alternately MY and R0, so
+they stand back to back in pairs and each of the four channels faces pin edges. A row is 108.68 um of macros,
+which leaves channels of 20.30 um for the registers of the bank and the hold buffers of the SRAM inputs. Gaps
+beside a macro with less than 14 um between the 2 um halos are blocked, because they get no taps.
 
 All slice pins are on the spine-facing edge (north in the frame of the slice), on M3 and M5. The slice has 1,665
 signal pins (488 inputs and 1,177 outputs, of which 1,005 are the three read response buses). The edge offers
 5,277 M3 and 3,958 M5 tracks, so the pins take about a fifth of them at one pin every other track. The clock pin
-is at the middle of the edge. Slices route M1 to M6.
+is at the middle of the edge on M5. Slices route M1 to M6.
 
 Spine
 ~~~~~
@@ -425,8 +430,9 @@ network in the middle column and the read and descriptor logic at the east end.
 
 The horizontal layers offer 25.9 tracks a micrometre on M2 (seven tracks each 270 nm cell row), 20.8 on M4
 (48 nm pitch) and 15.6 on M6 (64 nm pitch). M2 is counted at half, because the cells of the spine take much of it
-for pin access, which gives 49.4 tracks a micrometre. At 70% use, 3,163 signals need 91 um. The spine is planned
-at 90 um, which is 71% use. Global routing of the first placed top decides whether it can shrink.
+for pin access, which gives 49.4 tracks a micrometre. At 70% use, 3,163 signals need 91 um. The spine is set at
+90 um and comes to 90.18 um on the row grid, which is 71% use. The top has routed at this height with no overflow
+(Continuous integration, Run of commit c634feb), and the spine has not been shrunk.
 
 Die
 ~~~
@@ -438,20 +444,27 @@ Die
      - parts
      - size
    * - east-west
-     - 25 um west band, three slices of 190 um, two channels of 10 um, 25 um east band
-     - 640 um
+     - west band of 25.92 um, three slices of 190.08 um, two channels of 10.37 um, east band of 25.92 um
+     - 642.82 um
    * - north-south
-     - two slices of 168 um and the 90 um spine
-     - 426 um
+     - two slices of 169.02 um, the spine of 90.18 um and a strip of 2.16 um above the top row
+     - 430.38 um
 
-The die is 640 x 426 um, 1.50:1. The slices are placed in stream order, ``u_slice0`` to ``u_slice2`` in the
-bottom row from west to east (R0) and ``u_slice3`` to ``u_slice5`` in the top row (MX), so that each pin edge
-faces the spine. The channels between columns are plain channels of 10 um, within the 12 um limit.
+The die is 642.82 x 430.38 um, 1.49:1. The band and channel widths are multiples of 1.728 um, which lies on the
+M3, M5, M7 and site grids at once, so that the slice pins land on the top's tracks. The slices are placed in
+stream order, ``u_slice0`` to ``u_slice2`` in the bottom row from west to east (R0) and ``u_slice3`` to
+``u_slice5`` in the top row (MX), so that each pin edge faces the spine. The ``COLUMNS`` localparam of
+``rob_top`` records this order. The channels between columns are plain channels of 10.37 um, within the 12 um
+limit.
 
-Ingress pins are spread along the west edge, read ports and descriptors along the east edge, and the AHB, clock,
-reset and test pins sit on the north edge at the middle column. The cells of the top (about 34,000, roughly
-4,800 um2) go in the two bands and the spine, where they fill under a tenth of the area. The spine is sized by
-its wires, not its cells.
+The ingress pins are on the west edge and the read port and descriptor pins on the east edge, each set centred
+on the spine at a pitch of 0.15 um and alternating M4 and M6, because their registers sit in the spine and the
+bands beside it. From south to north the west edge holds streams 0 to 5, and the east edge the descriptors of
+streams 0 to 2, read ports 0 to 2 and the descriptors of streams 3 to 5. The AHB, clock, reset and test pins are
+on M7 on the north edge over the middle column, where the top row leaves the top only M7. The strip above the
+top row gives their wires room to step sideways onto a free track. The cells of the top (12,926 um2 at
+synthesis, First synthesis) go in the two bands and the spine, where they fill about 15% of the area. The spine
+is sized by its wires, not its cells.
 
 Clocking and clock gating
 -------------------------
@@ -462,12 +475,12 @@ tree is balanced to the slices' insertion delay as their timing views give it. T
 at the ends of matched branches, so that port timing does not depend on which band a port is in. The fabric
 clock has a small tree at the north end.
 
-Each slice gates its whole tree with one root clock gate next to its clock pin. The gate is open while the slice
-has cell, link, read, release or timeout work, while ``wake`` from the top is high, while
-``gate_override`` is set, while configuration inputs change, and during a core reset and 16 cycles after it. The
-top raises ``wake`` for a slice at least two cycles before any transfer reaches it: cells and engine requests
-from the ingress registers, reads from the east-edge queues, and link writes, frees, acknowledgements and
-credits from the registers of the link network. Wide registers below the root gate have their own gates, which
+Each slice gates its whole tree with one root clock gate next to its clock pin. The slice registers its reset,
+``wake``, ``gate_override`` and configuration inputs on the free-running clock and opens the gate from them and
+from its own work, by the rule of Piapiac-ROB interface, Slice ports. The top raises ``wake`` for a slice at
+least two cycles before any transfer reaches it: cells and engine requests from the ingress registers, reads
+from the east-edge queues, and link writes, frees, acknowledgements and credits from the registers of the link
+network. Wide registers below the root gate have their own gates, which
 synthesis infers from their enables. The top gates each ingress lane, crossbar output and read port the same
 way. Each clock gate is an ASAP7 ICG cell behind ``rob_clock_gate`` with its test enable on ``scan_en``.
 
@@ -477,10 +490,33 @@ what keeps idle standard-cell power under 15% of the sustained workload's.
 Power grid and IR drop
 ----------------------
 
-Slices have M1 rails and M5 and M6 straps, with their supply pins on M6. The top adds M7 straps over the slices
-and the spine, M8 and M9 above them, and is fed from the bump array that Piapiac-ROB integration notes, Power,
-assumes. The M7 straps take at most a tenth of the M7 tracks, which are the only north-south routes of the top over
-the slices.
+Slices have rails on M1 and M2 and straps on M5 and M6 at a pitch of 5.4 um, with their supply pins on M6. The
+top keeps the same rails and M6 pitch, doubles the M5 straps in the spine and bands to a pitch of 2.7 um, and
+adds M7 straps at 5.4 um over the slices and the spine, with M8 and M9 at 10.8 um above them. The M7 straps take a
+fifth of the M7 tracks, which are the only north-south routes of the top over the slices. The supply pins of
+the top are its M9 straps, and the drop analysis of the top feeds each rail there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - slice pitch (um)
+     - top pitch (um)
+   * - M1, M2
+     - rails
+     - rails
+   * - M5
+     - 5.4
+     - 2.7
+   * - M6
+     - 5.4 (supply pins)
+     - 5.4
+   * - M7
+     -
+     - 5.4
+   * - M8, M9
+     -
+     - 10.8 (supply pins on M9)
 
 The requirement is a static drop of 3% on each rail. The drops of the two levels add, because the slice
 analysis feeds the slice pins while the top analysis sees each slice as a load at those pins. The analysis runs
@@ -496,11 +532,11 @@ at the typical corner, 0.70 V.
    * - slice
      - 1%
      - 7 mV
-     - M6 supply pins, M5 and M6 straps, M1 rails
+     - M6 supply pins, M5 and M6 straps, M1 and M2 rails
    * - top
      - 2%
      - 14 mV
-     - bumps, M9, M8, M7 straps to the M6 pins of the slices and the rails of the spine
+     - M9 supply pins, M8, M7 straps to the M6 pins of the slices and the rails of the spine
    * - hierarchy
      - 3%
      - 21 mV
@@ -600,52 +636,54 @@ These figures rest on the typical-only SRAM views and are estimates. With the 10
 Read latency
 ~~~~~~~~~~~~
 
-The latency is counted from the edge that accepts a request to the edge that launches its response, without
-contention.
+The latency is counted from the edge that accepts a request (edge 0) to the edge that launches its response,
+without contention. A request to column ``c`` (0 in the west to 2 in the east) passes ``1 + c`` spine request
+registers on its way west and ``2 - c`` spine return registers on its way back, so every column answers at the
+same edge.
 
 .. list-table::
    :header-rows: 1
 
-   * - cycle
+   * - edge
      - stage
      - level
    * - 1
-     - east-edge request register
+     - queue head into the first spine request register
      - top
-   * - 2
-     - spine request register at the target column
+   * - 2 to ``2 + c``
+     - further spine request registers
      - top
-   * - 3
+   * - ``3 + c``
      - slice input register
      - slice
-   * - 4
+   * - ``4 + c``
      - bank address to the SRAMs
      - slice
-   * - 5
+   * - ``5 + c``
      - SRAM data (240 ps derated, an estimate) into the bank read register
      - slice
-   * - 6
+   * - ``6 + c``
      - slice return multiplexer and output register
      - slice
-   * - 7
-     - spine return register
-     - top
-   * - 8
-     - east-band return register
+   * - ``7 + c`` to 8
+     - spine return registers
      - top
    * - 9
-     - ECC decode and correction into the response register
+     - east-band return register
+     - top
+   * - 10
+     - SEC-DED decode and correction into the response register
      - top
 
-Nine cycles are planned against the limit of 12. The slice part is the four cycles that Piapiac-ROB
-interface, Slice ports, fixes. The three spare cycles are for spine registers that placement may show to be
-needed, since a spine stage carries up to about 500 um of wire from the east band to the west column.
+The total is 10 cycles against the limit of 12. The slice part is the four cycles from its input pins to its
+output pins that Piapiac-ROB interface, Slice ports, fixes.
 
 Stage setup margins
 ~~~~~~~~~~~~~~~~~~~
 
 Each stage of the flow repairs setup to its margin, and its worst slack must land within that margin of the
-extracted post-route figure. The margins hold at both levels.
+extracted post-route figure. The margins are those that the flow carries, the synthesis margin in the Makefile
+and the rest in the settings of each level, and they are the same at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -654,29 +692,30 @@ extracted post-route figure. The margins hold at both levels.
      - margin
      - what the stage does not see yet
    * - synthesis
-     - 130 ps
-     - wires, placement, clock skew
-   * - floorplan
-     - 130 ps
-     - as synthesis, with the macros placed
+     - 45 ps
+     - placement, routed wires, hold buffers and scan multiplexers
+   * - global placement
+     - 180 ps
+     - setup repair, which has recovered up to 140 ps on the slice, and all that placement does not see
    * - placement
      - 40 ps
-     - the clock tree (skew up to about 30 ps), hold buffers and routing detours
+     - the clock tree, hold buffers and routing detours
    * - clock tree
      - 30 ps
      - routing detours and coupling
    * - global route
      - 25 ps
      - the layer choice and vias of the detailed router
-   * - detailed route
-     - 15 ps
-     - extraction
    * - extracted post-route
      - 0
      - the reference
 
-A slice keeps at least 10 ps of hold slack at the fast corner, because a slice read flat in the hierarchy can
-lose a few picoseconds of hold against its timing views.
+The floorplan stage reports no slack. The detailed route and the routed ECO carry no written margin in the
+settings, so the check of stage slack cannot judge them and fails there.
+
+A slice keeps at least 10 ps of hold slack at the fast corner after routing (12 ps while the clock tree and global
+route repair hold), because a slice read flat in the hierarchy can lose a few picoseconds of hold against its
+timing views. The top repairs hold to 5 ps before routing and to 0 ps in the routed ECO.
 
 Verification
 ------------
@@ -688,10 +727,10 @@ The protocol between engines, allocator, link network, banks and read ports is m
 its RTL. The first model holds two streams, two slices of one bank each and three handles, and treats a message
 that a state does not expect as an error. It checks handle ownership (free, pooled, stored, being read), that a
 read sees its cell and its link, release in sequence, and freedom from deadlock. The second model follows the
-context loop of the engine cycle by cycle with its tables (context, bitmap, complete flags, staging, release pointer,
-epoch counters) and only the stalls and bypasses stated here. What the models found, what their writer decided
-and what each leaves out are recorded in "Protocol models", and each counterexample is a case of the
-``protocol`` run. ``make model`` runs them outside CI.
+context loop of the engine cycle by cycle with its tables (context, bitmap, complete flags, staging with the
+link count of each descriptor, release pointer, count of outstanding acknowledgements) and only the stalls and
+bypasses stated here. What the models found, what their writer decided and what each leaves out are recorded in
+"Protocol models", and each counterexample is a case of the ``protocol`` run. ``make model`` runs them outside CI.
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -703,8 +742,8 @@ Testbench
 ~~~~~~~~~
 
 The testbench of the top is self-checking, written from this specification and Piapiac-ROB interface, and tests the
-slices where they stand. It runs in Verilator at full size, all runs together under 40 s. Each run ends with
-``BENCH PASS`` or ``BENCH FAIL``.
+slices where they stand. It runs in the simulator at full size, one run for each ``+test`` value below. Each run
+ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 .. list-table::
    :header-rows: 1
@@ -712,23 +751,24 @@ slices where they stand. It runs in Verilator at full size, all runs together un
    * - run
      - what it covers
    * - ``+test=workload``
-     - all six streams at a beat a cycle for at least 20,000 cycles while three read ports drain over different
-       banks, occupancy printed, ``FIGURE ingress_permille`` (must be 1000)
+     - all six streams at a beat a cycle for 20,000 cycles while three read ports drain over different banks,
+       occupancy printed, ``FIGURE ingress_permille`` (must be 1000), then an idle window for idle power
    * - ``+test=latency``
-     - uncontended reads, ``FIGURE read_latency_cycles`` as the largest latency (at most 12)
+     - uncontended reads, ``FIGURE read_latency_cycles`` as the largest latency measured (at most 12); every
+       uncontended read must take the same number of cycles
    * - ``+test=ordering``
-     - a read and a cell write on one bank in one cycle, two ports on one bank, three ports under full ingress
-       with the order and data of each response checked, descriptor ready toggled at random during a burst of
-       releases
+     - two and three ports on one bank under full ingress with the order and data of each response checked,
+       descriptor ready held low during a burst of releases and then toggled at random
    * - ``+test=drops``
      - duplicates, cells behind the window, cells ahead of the window held while descriptors stall past a full
-       window, malformed segments, cells after a segment has turned malformed
+       window, malformed segments, cells after a segment has turned malformed, a full window lap
    * - ``+test=timeout``
      - a late cell between a timeout and its release, the quota deadlock with the completing cell next and
-       behind other cells, an idle stream whose timer must not run
+       behind other cells, an idle stream whose timer must not run, a timeout of two cycles at full rate
    * - ``+test=full``
-     - a full buffer, steering forced by full home pools with HELD of each stream back to zero, reads of a
-       free, a pooled and a just-read handle, a free meeting a queued cell write
+     - a full buffer with at most two cells held in a lane, steering forced by full home pools with HELD of
+       each stream back to zero, reads of a free, a pooled and a just-read handle, frees meeting queued cell
+       writes
    * - ``+test=ecc``
      - single- and double-bit injection, statuses 1 and 2, the ECC counters
    * - ``+test=idle_wake``
@@ -738,12 +778,15 @@ slices where they stand. It runs in Verilator at full size, all runs together un
      - every register, AHB writes while traffic runs
    * - ``+test=core_reset``
      - a core reset alone in mid-traffic, a reset between the two beats of a cell, an ingress beat in the first
-       cycle after the reset (refused) and after the enable (accepted), an AHB access in the first cycle after
+       cycle after the reset (refused) and after the enable (accepted), an AHB access in the first cycle after,
+       contexts reused after the reset
    * - ``+test=fabric_reset``
      - a fabric reset alone in mid-traffic and in mid-handshake, restart of a stream after it, an AHB access in
        the first cycle after
    * - ``+test=protocol``
-     - each counterexample of the protocol models as a directed case
+     - each counterexample of the protocol models as a directed case, a read and a cell write meeting on one
+       bank, one handle read on two ports in one cycle, reads of guessed handles that meet queued and arriving
+       cell writes
 
 Sign-off and project checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -779,5 +822,5 @@ does not measure are held by scripts of the project:
    * - flat timing of the hierarchy
      - no negative setup or hold slack
 
-Every miss that is not yet closed is listed with its figure in the sign-off pending list, and the run records
-say what was run and what was not.
+Every miss that is not yet closed is listed with its figure in ``signoff/pending``, the one list of open items,
+because the sign-off command refuses a second list beside it. The run records say what was run and what was not.
