@@ -87,17 +87,57 @@ interleave segments of its stream in any order, and cells of a segment in any or
 ``last`` set has the highest index of the segment, and the segment is complete when every index from 0 to that
 index has arrived once.
 
-``ingress<s>_ready`` is low while the core is in reset, while the stream is disabled, while the stream has
-reached its quota, while no bank has a free handle for it, and while the cell at the head of the lane is ahead
-of the window. A lane holds a cell ahead of the window until the window reaches it, so no cell ahead of it is
-lost. A cell behind the window is accepted and dropped, and counted in WINDOW_DROPS.
+``ingress<s>_ready`` is a register and is low while the core is in reset. In every other cycle it is high only
+if each rule below held in the cycle before. The terms are those of the lane of stream ``s``: the beats it holds,
+the tokens it holds (pooled handles reserved for it), and the cells it keeps (queued, being paired, and the one
+that the next beat would open).
 
-The quota counts every cell that the stream holds, from acceptance until the cell is freed by a read or a drop.
-It resets to 736. Beyond it, 32 further cells are accepted only if they belong to the segment at the stream's
-release sequence, so that the oldest segment can always complete.
+.. list-table::
+   :header-rows: 1
 
-A source must restart on a cell's first beat before its stream is enabled. If the two beats of a cell carry
-different tags, the lane discards the first one and pairs the second with the next beat.
+   * - rule
+     - condition for ready in the next cycle
+   * - beat room
+     - the beats held after this cycle (a beat taken now, a lone first beat, two for each queued cell) are at
+       most 4, or at most 6 when the head cell is granted a handle in this cycle
+   * - finishing a cell
+     - if the lane holds or is taking a lone first beat, ready is high for its partner whatever the enable,
+       tokens or quota, so a disabled or full stream finishes its cell; otherwise every rule below applies
+   * - enable
+     - the stream is enabled; the lane sees the enable 10 core cycles after the core's copy changes
+   * - tokens
+     - the tokens held plus the one issued in this cycle exceed the cells kept
+   * - quota
+     - the cells kept are fewer than QUOTA less HELD, where HELD here already includes this cycle's grant and
+       a free counts one cycle after it reaches the allocator
+   * - reserve
+     - when the quota rule fails, a beat waiting at the port (valid high, ready low) is let in if its sequence
+       equals the lane's copy of the release sequence and the cells kept are fewer than QUOTA + 32 less HELD;
+       such a beat waits at least one cycle
+   * - not idle
+     - the lane is not empty, or the stream is enabled and has had valid high in the last 16 cycles; an idle
+       lane also returns its tokens
+
+A lane asks for a token while it is enabled, not idle and holding fewer than four. Tokens are given against
+pooled handles that no lane holds: to every asking lane while at least 6 such handles are counted, to one lane a
+cycle in turn while 1 to 5 are, and to none at 0. The count lags fills and token returns by two cycles. Each
+cell granted a handle spends a token. Because an idle stream drops ready, a source must raise valid without
+waiting for ready.
+
+A full buffer therefore refuses cells at the port. A lane may still hold up to two cells that it took while the
+last handles went, and its ready stays low until handles return. A cell at the head of the lane that is ahead of
+the window asks for no handle, so the lane fills and ready falls by the beat room rule. The lane holds such a
+cell until the window reaches it, so no cell ahead of the window is lost. A cell behind the window is accepted,
+dropped and counted in WINDOW_DROPS.
+
+HELD counts the cells of the stream from their grant until they are freed by a read or a drop, and shows a grant
+one cycle after it. QUOTA resets to 736, and the reserve of 32 lets the segment at the release sequence complete
+when the stream is at its quota.
+
+When a stream is disabled, whether by a write of STREAM_CONTROL or by a fabric reset, the lane finishes the cell
+whose first beat it has taken and then takes no beat. A source must restart on a cell's first beat before its
+stream is enabled. If the two beats of a cell carry different tags, the lane discards the first one and pairs
+the second with the next beat.
 
 Cells of one segment are dropped, counted and freed in these cases:
 
@@ -110,13 +150,17 @@ Cells of one segment are dropped, counted and freed in these cases:
      - dropped, WINDOW_DROPS
    * - an index that the segment already holds
      - dropped, DUPLICATES
-   * - an index above the segment's known last index
+   * - an index above the segment's known last index, a second cell with ``last`` set at a higher index
+       included
      - dropped, DUPLICATES
    * - a cell of a segment closed by a timeout or found malformed
      - dropped, DUPLICATES
-   * - a cell with ``last`` set whose index is below an index already held, or a second cell with ``last``
-       set and another index
-     - the cell is linked and counted; the segment is released as malformed (status 2), MALFORMED
+   * - a cell of a segment that is complete but not yet released
+     - dropped, DUPLICATES
+   * - a cell of a segment that has been released
+     - dropped, WINDOW_DROPS, because it is then behind the window
+   * - a cell with ``last`` set whose index is below an index already held or below the known last index
+     - the cell is linked and counted; the segment is released as malformed (status 2), MALFORMED once
 
 Descriptors
 -----------
@@ -126,10 +170,13 @@ head handle and the cell count of the segment; cells are linked in arrival order
 exactly count - 1 times from the head and places each cell by the index in its returned tag. The last cell's
 ``next`` is undefined.
 
-If the segment at the release sequence stays incomplete for TIMEOUT core cycles, counted only while the stream
-has an unreleased cell or a cell waiting in its lane, it is released with status 1 and what has arrived; a
-segment with no cells gives count 0, byte count 0 and head 0. TIMEOUT = 0 disables the timeout; a stream whose
-quota then fills with incomplete segments stops until software acts.
+Each stream has a timer. It counts a core cycle while the stream has been enabled since the last core reset,
+TIMEOUT is not 0, the segment at the release sequence is incomplete, and either some unreleased segment holds
+cells or the lane holds a cell ahead of the window. In other cycles it holds its count. It clears when the
+release sequence advances or is loaded. After TIMEOUT counted cycles the segment is released with status 1 and
+what has arrived, and later cells of it are dropped. A segment with no cells gives count 0, byte count 0 and
+head 0. TIMEOUT = 0 disables the timeout, and a stream whose quota then fills with incomplete segments stops
+until software acts.
 
 A descriptor is released only once every link write of its cells is in the next-handle memory, so a host that
 reads the head right after the descriptor always finds the links. ``descriptor<s>_ready`` may fall in any cycle
@@ -144,8 +191,10 @@ as read), and 3 a handle that is not stored (free, pooled, already read or out o
 The response data holds the 256 corrected data bits, the tag rebuilt from the header (byte count as stored plus
 one), and the next handle.
 
-Without contention, the response is valid 9 cycles after the cycle in which the request was accepted.
-Requests of one port are answered in order. The host should spread its three ports over different banks:
+Without contention, the response is launched at the tenth rising edge of ``clk`` after the edge that accepts
+the request, so ``read<r>_resp_valid`` is high in the cycle after that edge. Requests of one port are answered in
+order. ``read<r>_ready`` is low during a core reset and rises once the core domain is out of reset. Reads do not
+depend on any stream's enable. The host should spread its three ports over different banks:
 two requests for one bank at the heads of two ports go one after the other, and so do requests to a bank
 whose queues are nearly full, so each such meeting costs a cycle of the port that waits.
 
@@ -162,8 +211,9 @@ Where requests meet
    * - a read of an entry whose cell write is still queued
      - the read returns the queued cell and frees the entry; the write is cancelled
    * - a read and a link write on one next-handle entry
-     - the read returns the new next handle if the link write entered the slice first, else the old one; a host
-       that reads only cells named by released descriptors always sees the new one
+     - the read returns the new next handle if the link write entered the slice in the same cycle as the read
+       or earlier, else the old one; a host that reads only cells named by released descriptors always sees the
+       new one
    * - two ports with requests for one bank in one cycle
      - they go one after the other in rotating priority; each port keeps its own order
    * - a read of a free, pooled or already read handle
@@ -175,11 +225,14 @@ Where requests meet
    * - an AHB write while traffic runs
      - the new value takes effect in the core at some cycle after the write ends (STATUS bit 1 reads 0 once
        it has); each configuration word changes as a whole
+   * - a late cell of a segment and the release of that segment
+     - DUPLICATES if the cell reaches the engine before the cycle of the release, WINDOW_DROPS after it
    * - a core reset alone
      - every core flop is cleared, every handle returns to free, every ready and valid output of the core
-       domain is low within 5 core cycles of ``rst_n`` falling and until the stream is enabled again; streams
-       come out disabled and load their start sequence at their first enable; configuration in the fabric
-       survives, but the stream enables read 0
+       domain is low within 5 core cycles of ``rst_n`` falling; ``ingress<s>_ready`` stays low until the
+       stream is enabled again, and ``read<r>_ready`` rises once the core domain is up; streams come out
+       disabled and load their start sequence at their first enable; configuration in the fabric survives,
+       but the stream enables read 0
    * - a fabric reset alone
      - the AHB slave and configuration return to their reset values, which are then copied to the core (so every
        stream is disabled); the core keeps every held cell, context and release sequence, and a later enable
@@ -251,7 +304,8 @@ a whole. The registers marked *core* show a snapshot of state kept in the core d
      - FREE_HANDLES
      - RO, core
      - 4608
-     - free entries over all banks
+     - entries that hold no cell: the free entries of every bank plus the handles pooled in the top, so 4608
+       with the buffer empty
    * - 0x100 + 0x40 s
      - STREAM_CONTROL
      - RW
@@ -276,12 +330,12 @@ a whole. The registers marked *core* show a snapshot of state kept in the core d
      - HELD
      - RO, core
      - 0
-     - ``[12:0]`` cells held by the stream
+     - ``[12:0]`` cells held by the stream, counted from their grant (see Ingress)
    * - 0x114 + 0x40 s
      - ACCEPTED
      - RO, core
      - 0
-     - cells accepted
+     - cells taken at the lane, counted at their grant, including cells that are later dropped
    * - 0x118 + 0x40 s
      - DUPLICATES
      - RO, core
@@ -410,11 +464,13 @@ credit counts below when its reset ends, and a credit output is a one-cycle puls
        next-handle SRAM or in its bank's link queue, where a read finds it
    * - descriptor
      - ``descriptor_valid``, ``descriptor_data``; ``descriptor_credit``
-     - 8 credits, one for each entry of the east-edge descriptor FIFO
+     - 8 credits, one for each entry of the east-edge descriptor FIFO; bits ``[63:48]`` are zero at the slice
+       output, and the top drives them as zero
    * - cell write
      - ``cell_valid``, ``cell_bank``, ``cell_entry``, ``cell_data``, ``cell_header``; ``write_credit[b]``
      - one cell a cycle; each write takes a credit of its bank, returned once the cell is in the SRAM or its
-       queued write is cancelled; 4 credits a bank
+       queued write is cancelled; 4 credits a bank; a credit pulse follows its event by one cycle, and a bank
+       returns at most one a cycle, owing the rest
    * - pool refill
      - ``pool_request[b]``; ``pool_fill_valid[b]``, ``pool_fill_entry``
      - each request pulse is answered by exactly one fill with an entry that was free and is now pooled;
@@ -428,26 +484,44 @@ credit counts below when its reset ends, and a credit output is a one-cycle puls
      - one a cycle; frees a stored entry (cancelling its queued write, if any); changes nothing otherwise
    * - read
      - ``read_valid[r]``, ``read_bank``, ``read_entry``; ``read_resp_*[r]``
-     - at most one read a bank a cycle; the response leaves exactly 4 cycles after the request enters, with
-       the stored cell, header and next handle, or ``read_resp_not_stored`` set; the read frees the entry
+     - at most one read a bank a cycle; the response is at the output pins exactly 4 cycles after the request
+       is at the input pins, with the stored cell, header and next handle, or ``read_resp_not_stored`` set; the
+       read frees the entry; data and next are undefined when the entry is not stored, next is undefined for
+       the last cell of a segment, and a read of a bank at or above ``BANKS`` returns not stored
    * - bank status
      - ``bank_busy[b]``
-     - the bank's write or link queue holds 3 or more entries; the top then holds reads to it for a cycle
+     - the registered state of the bank's write or link queue shows 3 or more entries; the top then holds reads
+       to it for a cycle
    * - stream
      - ``stream_enable``, ``start_sequence``, ``timeout_cycles``, ``lane_waiting``; ``release_sequence``
      - configuration held stable by the top; ``lane_waiting`` says that the home lane holds a cell ahead of
-       the window
+       the window; ``start_sequence`` is loaded once, in the first cycle after reset in which
+       ``stream_enable`` is high, and a later enable resumes at the current release sequence
    * - status
      - ``free_count``, ``event_duplicate``, ``event_window_drop``, ``event_malformed``, ``event_timeout``
-     - entries neither stored nor pooled; one-cycle event pulses for the counters
+     - ``free_count`` counts the entries that are neither stored nor pooled; one-cycle event pulses for the
+       counters, ``event_malformed`` once a segment and ``event_timeout`` once a timeout; a duplicate index,
+       an index above a known last index or a cell of a closed context raises ``event_duplicate``
    * - clocking
      - ``wake``, ``gate_override``
-     - the slice's root clock gate is open while either is high, while the slice has work, during reset
-       and for 16 cycles after it
+     - see the gate rule below
+
+The slice registers ``rst_n``, ``wake``, ``gate_override`` and its configuration inputs on the free-running
+clock. Its root clock gate is open in each of these cases:
+
+* while the registered ``rst_n`` is low and for 16 cycles after it rises;
+* while the registered ``wake`` or ``gate_override`` is high;
+* for one cycle after any change of ``stream_enable``, ``start_sequence``, ``timeout_cycles`` or
+  ``lane_waiting``;
+* while any queue, pipeline stage, timer or output pulse of the slice is active.
+
+A transfer at the pins is therefore always caught when ``wake`` was high at the pin in the cycle before it. The
+top raises ``wake`` at least two cycles before any transfer reaches the slice.
 
 Read requests and cell writes meet at a bank as follows. A read always takes the bank in the cycle after it
 enters; a cell write that meets it waits in the bank's write queue. An entry is stored from the cycle its cell
-write enters the slice, queue included. A read or free of an entry whose write is still queued takes the
-queued cell (a read returns it), cancels the write and returns its credit. A link write waits in the link
-queue and reaches the next-handle SRAM in a cycle with no read of that bank; a read of an entry whose link
-write is still queued returns the queued next handle.
+write is in the slice's input register, queue included. A read or free of an entry whose write is incoming or
+still queued cancels the write, returns one credit and frees the entry, and a read returns the queued cell. A
+read and a free of one entry in the same cycle free it once. A link write waits in the link queue and reaches
+the next-handle SRAM in a cycle with no read of that bank. A read returns the newest next handle of its entry,
+whether queued or incoming. Link writes are never cancelled and are always acknowledged.
