@@ -1,7 +1,7 @@
 Piapiac-ROB integration notes
 =============================
 
-Piapiac-ROB is delivered as one hard block, ``rob_top``, of 640 x 426 um on ASAP7. It contains six hardened
+Piapiac-ROB is delivered as one hard block, ``rob_top``, of 642.82 x 430.38 um on ASAP7. It contains six hardened
 copies of ``rob_slice`` and is closed at 1.1 GHz on the core clock and 500 MHz on the fabric clock. Signals are
 routed up to M7. M8 and M9 carry only power, and you connect the supplies on M9. This note gives what you
 need to place the block in the SmartNIC: its pins, clocks, resets, start-up sequence, supply and views. The
@@ -25,13 +25,13 @@ which is the reference for your floorplan.
    * - ingress, streams 0 to 5
      - ``ingress<s>_valid``, ``_ready``, ``_data[127:0]``, ``_tag[23:0]``
      - 924
-     - west, spread along the edge in stream order from south to north
+     - west, streams 0 to 5 from south to north
      - ``clk``
    * - read ports 0 to 2
      - ``read<r>_valid``, ``_ready``, ``_handle[12:0]``, ``read<r>_resp_valid``, ``_data[255:0]``,
        ``_tag[23:0]``, ``_next[12:0]``, ``_status[1:0]``
      - 933
-     - east
+     - east, between the descriptors of streams 0 to 2 (south) and 3 to 5 (north)
      - ``clk``
    * - descriptors, streams 0 to 5
      - ``descriptor<s>_valid``, ``_ready``, ``_data[63:0]``
@@ -50,7 +50,9 @@ which is the reference for your floorplan.
      - north, at the middle column
      -
 
-West and east pins are on M4 and M6, north pins on M5 and M7. The timing budgets at the pins, the drivers and
+The west and east pins are centred on the block's horizontal spine at a pitch of 0.15 um and alternate between
+M4 and M6, so each edge's pins take about 139 um and 199 um of its 430 um. The north pins are on M7 over the
+middle column of slices. The timing budgets at the pins, the drivers and
 the loads that the block was closed with are given in Piapiac-ROB specification, Timing budgets. Each input was
 timed with a ``BUFx2_ASAP7_75t_R`` driver and each output with a 10 fF load, so you must buffer a longer route
 outside the block.
@@ -79,8 +81,8 @@ Clocks
 
 The two clocks are asynchronous to each other, and you can deliver them with any phase. Both pins are on the
 north edge. The clock tree is balanced inside the block, and its insertion delay is in the Liberty views of the
-block. Both clocks must run while their reset is asserted, because all flops but the reset
-synchronizers has a synchronous reset.
+block. Both clocks must run while their reset is asserted, because all flops but the reset synchronizers have a
+synchronous reset.
 
 Resets and their order
 ----------------------
@@ -97,10 +99,16 @@ synchronizes the release in its own domain.
      - after release
    * - ``rst_n``
      - 16 ``clk`` cycles with ``clk`` running
-     - all streams disabled, ingress and read ready low until enabled, STATUS bit 0 reads 1
+     - all streams disabled and their ingress ready low until enabled, read ready high and STATUS bit 0 reading
+       1 once the core domain is up
    * - ``fabric_rst_n``
      - 8 ``fabric_clk`` cycles with ``fabric_clk`` running
      - configuration registers at their reset values, which are then copied to the core
+
+``ahb_readyout`` is held low while the fabric domain is in reset, which lasts until the second rising edge of
+``fabric_clk`` after ``fabric_rst_n`` rises, so a transfer that your fabric starts then waits. This departs from
+the AHB-Lite advice that HREADYOUT be high during reset. Your interconnect must therefore accept wait states from
+the block in and just after a fabric reset, and must not take a low ``ahb_readyout`` as a fault.
 
 At power-up you assert both resets, start both clocks, wait the longer of the two hold times and release them in
 either order. Either reset can also be applied alone while the other domain runs. Piapiac-ROB specification,
@@ -116,11 +124,13 @@ After both resets have been released, software brings the block up over AHB-Lite
 3. Write TIMEOUT, the QUOTA of each stream and CONTROL if the reset values do not suit you.
 4. For each stream, write START_SEQUENCE with the sequence of the first segment that the sender will send.
 5. Poll STATUS until bit 1 reads 0, so that the start sequences are in force in the core.
-6. Write STREAM_CONTROL with ``enable`` set for each stream. ``ingress<s>_ready`` rises once the enable has
-   reached the core.
+6. Write STREAM_CONTROL with ``enable`` set for each stream. The lane takes beats once the enable has reached
+   it.
 
-The sender of each stream must start on the first beat of a cell. To stop a stream, you clear its ``enable``.
-Segments that are complete are still released, and incomplete ones are released by the timeout.
+The sender of each stream must start on the first beat of a cell, and must raise valid without waiting for
+``ingress<s>_ready``, because an idle lane holds ready low. To stop a stream, you clear its ``enable``. The lane
+finishes a cell whose first beat it has taken. Segments that are complete are still released, and incomplete
+ones are released by the timeout.
 
 After a core reset alone, each STREAM_CONTROL ``enable`` reads 0 and the rest of the configuration is kept. You
 repeat steps 2, 4, 5 and 6 with the sequence at which each sender restarts. Descriptors and cells that were in
@@ -146,31 +156,16 @@ Power
 
 The block has one supply, VDD, and one ground, VSS, at the ASAP7 nominal 0.70 V. Timing is closed at the slow
 corner, 0.63 V. The static drop budget of 3% a rail (21 mV) is split into 2% for the grid of the top and 1% inside
-each slice. The drop analysis of the top feeds VDD and VSS at the following assumed bump array, so your package and
-redistribution layer must feed the block at least this densely. If they cannot, the drop of the top must be analysed
-again with your feed points.
+each slice.
 
-.. list-table::
-   :header-rows: 1
+The supply pins of the block are its M9 straps, which run north and south at a pitch of 10.8 um, VDD and VSS
+alternating. M8 below them runs east and west at the same pitch. The drop analysis of the top holds each rail at
+its nominal voltage along every one of its M9 straps, so your package and redistribution layer must connect to
+the M9 straps of both rails across the whole block. If they feed fewer points, the drop of the top must be
+analysed again with your feed points.
 
-   * - item
-     - assumption
-   * - array
-     - a square array for each rail at 50 um pitch, the VSS array offset by 25 um in both directions from the
-       VDD array
-   * - first VDD bump
-     - 25 um from the west edge and 25 um from the south edge
-   * - bumps
-     - 104 VDD (13 columns of 8) and 96 VSS (12 columns of 8)
-   * - pad
-     - 20 x 20 um on M9, centred on the M9 straps of the block
-   * - feed in the analysis
-     - each rail at its nominal voltage at each point of its M9 straps under a pad
-
-The M9 straps of the block run north and south under each column of pads, VDD and VSS alternating every 25 um. The
-SRAMs alone draw 233 mW (333 mA), about 3.2 mA a VDD bump, at the stated 2.0 mW for each 256x64 and 1.2 mW for
-each 256x32. The standard-cell power comes from the sustained workload and is reported with the sign-off
-results of the block.
+The SRAMs alone draw 233 mW (333 mA) at the stated 2.0 mW for each 256x64 and 1.2 mW for each 256x32. The
+standard-cell power comes from the sustained workload and is reported with the sign-off results of the block.
 
 Hand-off views
 --------------
@@ -219,8 +214,5 @@ The following figures do not rest on a full characterization, and you should tre
      - the SRAM views are typical only, timed with a 10% derate
    * - SRAM power and the static drop that rests on it
      - 2.0 and 1.2 mW are stated figures, not the views' own
-   * - the bump array and the drop of the top
-     - the array is assumed, not taken from the package of the SmartNIC
-   * - the cell counts (34,000 at the top and 47,000 a slice) until synthesis, and the height of the spine until global
-       routing
-     - derived in Piapiac-ROB specification, Floorplan, before the first run
+   * - the drop of the top
+     - the analysis feeds every M9 strap, not the bumps of the SmartNIC's package
