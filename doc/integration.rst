@@ -51,8 +51,8 @@ which is the reference for your floorplan.
      -
 
 The west and east pins are centred on the block's horizontal spine at a pitch of 0.15 um and alternate between
-M4 and M6, so each edge's pins take about 139 um and 199 um of its 430 um. The north pins are on M7 over the
-middle column of slices. The timing budgets at the pins, the drivers and
+M4 and M6. The west pins span about 139 um and the east pins about 199 um of the 430 um edge. The north pins
+are on M7 over the middle column of slices. The timing budgets at the pins, the drivers and
 the loads that the block was closed with are given in Piapiac-ROB specification, Timing budgets. Each input was
 timed with a ``BUFx2_ASAP7_75t_R`` driver and each output with a 10 fF load, so you must buffer a longer route
 outside the block.
