@@ -23,7 +23,7 @@ second.
      - Reads always win at a bank. Cell writes wait in a four-entry write queue with read bypass and allocator
        credits, link writes in the link queue. Bank conflicts between ports are settled in a two-entry queue a
        port at the east edge, with a registered ready.
-     - ``ordering``
+     - ``ordering``, ``protocol``
    * - R2
      - With writes winning, about a quarter of reads lose, the drain falls to about 2.2 cells a cycle against a
        fill of three, the buffer fills in about 6,000 cycles and ingress drops to about 70% of line rate.
@@ -94,7 +94,7 @@ second.
      - serious
      - Three rows of seven SRAMs in back-to-back pairs, channels of at least 14 um serving two pin edges, and a
        logic band of about 42 um.
-     - first placed slice
+     - the slice's flow and floorplan check in CI (Continuous integration)
    * - R13
      - Cells 0 to 4 and 6 arrive, then cell 5 marked last. The segment either completes as seven cells or never
        completes.
@@ -106,7 +106,7 @@ second.
        of 2.0 mW.
      - minor
      - Sign-off reads a run-time copy of each SRAM view without its power groups.
-     - first drop analysis
+     - sign-off's ``ir`` check (First whole sign-off of the slice)
    * - R15
      - The size ceiling of twice the estimate lets a slice of 141,000 cells pass, above what sign-off can run
        in one level.
@@ -114,20 +114,21 @@ second.
      - Not changed. The ceiling stays at twice the estimate of each level, because synthesis settings alone move the
        count by half. The count is taken at the first synthesis, ``BANKS`` is set from it, and the tool's
        capacity is checked there.
-     - first synthesis
+     - synthesis of both levels (First synthesis)
    * - S1
      - A stream goes idle. Its timer keeps running, times out empty segments and moves the window away from the
        sender.
      - serious
-     - The timer runs only while the stream has an unreleased cell in a context or a cell waiting in its lane. A
-       timeout of an empty segment gives a descriptor with a cell count of 0, whose head is ignored.
+     - The timer counts only while some unreleased segment holds cells or the lane holds a cell ahead of the
+       window, and holds its count otherwise. A timeout of an empty segment gives a descriptor with a cell count,
+       byte count and head of 0.
      - ``timeout``
    * - S2
      - The host frees a handle whose cell write still waits in the write queue. The free finds the entry not
        stored and does nothing, and the write then lands and leaks the entry.
      - serious
-     - An entry is stored from the cycle its write enters the slice, queue included. A free or read that
-       matches a queued write cancels it and returns its credit.
+     - An entry is stored from the cycle its write is in the slice's input register, queue included. A free or
+       read that matches an incoming or queued write cancels it and returns its credit.
      - ``full``
    * - S3
      - A core reset falls between the two beats of a cell. After the reset the lane pairs the old second beat
