@@ -179,7 +179,7 @@ define ci_step
 endef
 
 # Test command of every landing: sign-off's function checks on both levels, then the flow
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 ci_signoff = signoff run signoff/$(1).toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/$(1).ci -j $(NUM_THREADS)
 .PHONY: test
 test:

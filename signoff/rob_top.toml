@@ -36,6 +36,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+# Scan ports in functional mode, where they carry no functional path (the constraints false-path them) but
+# keep the host-side figures, so that no port is left without a delay. The specification gives them no
+# functional budget; these are the design's.
+[[timing.port]]
+name = ["scan_in[29]", "scan_out[29]"]
+modes = ["func"]
+input_ns = [0.0, 0.900]
+output_ns = [0.0, 0.900]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+
 # Build folder, which a run may point at a snapshot of the layouts
 [vars]
 build = "build"
