@@ -3,3 +3,18 @@ synthesis-1,8df1ad8,rob_slice,synth,46,,,,,18572
 synthesis-1,8df1ad8,rob_top,synth,24,,,,,15207
 synthesis-2,50de1e8,rob_slice,synth,52,,,,,18648
 synthesis-3,0d3e1f0,rob_top,synth,-26,,,,,12926
+place-1,06b8111,rob_slice,detail_place,96.2,0,,0,,
+place-1,06b8111,rob_top,detail_place,-208.3,-8000,,0,,
+route-1,59b4c96,rob_slice,final,55.4,0,10.6,0,0,20414
+layout-2,14d2d79,rob_slice,global_place,-22.8,-35.2,,,,
+layout-2,14d2d79,rob_slice,detail_place,58.2,0,,0,,
+layout-2,14d2d79,rob_slice,post_cts,29.7,0,12.0,,,20443
+layout-2,14d2d79,rob_slice,global_route,36.2,0,12.0,0,,20563
+layout-2,14d2d79,rob_slice,detail_route,39.3,0,11.5,,0,20563
+layout-2,14d2d79,rob_slice,final,39.5,0,13.2,0,0,20653
+layout-2,14d2d79,rob_top,global_place,-136.8,-3066.8,,,,
+layout-2,14d2d79,rob_top,detail_place,57.0,0,,0,,
+layout-2,14d2d79,rob_top,post_cts,20.5,0,5.7,,,18743
+layout-2,14d2d79,rob_top,global_route,33.4,0,7.4,0,,20700
+layout-2,14d2d79,rob_top,detail_route,22.6,0,3.8,,0,20700
+layout-2,14d2d79,rob_top,final,18.4,0,6.6,0,0,20754
