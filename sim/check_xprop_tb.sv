@@ -420,12 +420,14 @@ module check_xprop_tb;
         #(FABRIC_PERIOD / 4);
         fabric_rst_n = 0;
         $display("xprop: fabric reset asserted at fabric cycle %0d", fabric_cycle);
+
+        // Release it while the access still waits, since the slave holds ready low in reset
+        repeat (6) @(posedge fabric_clk);
+        #(FABRIC_PERIOD / 4);
+        fabric_rst_n = 1;
+        $display("xprop: fabric reset released at fabric cycle %0d", fabric_cycle);
       end
     join
-    repeat (6) @(posedge fabric_clk);
-    #(FABRIC_PERIOD / 4);
-    fabric_rst_n = 1;
-    $display("xprop: fabric reset released at fabric cycle %0d", fabric_cycle);
     enable_streams();
     repeat (150) @(posedge clk);
     traffic_on = 0;
