@@ -51,6 +51,19 @@ modes = ["func"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.450]
 
+# The descriptor format leaves bits 63 to 48 zero.
+[[allow]]
+what = "constant_output"
+names = ["descriptor*_data[48]", "descriptor*_data[49]", "descriptor*_data[50]", "descriptor*_data[51]", "descriptor*_data[52]", "descriptor*_data[53]", "descriptor*_data[54]", "descriptor*_data[55]", "descriptor*_data[56]", "descriptor*_data[57]", "descriptor*_data[58]", "descriptor*_data[59]", "descriptor*_data[60]", "descriptor*_data[61]", "descriptor*_data[62]", "descriptor*_data[63]"]
+reason = "the descriptor format defines bits 63 to 48 as zero"
+
+# The slave serves single 32-bit transfers at word addresses, so the byte address, size, burst, protection
+# and the sequential bit of the transfer type are not needed, and no register has data bits 19 or 23 to 30.
+[[allow]]
+what = "unread_input"
+names = ["ahb_addr[0]", "ahb_addr[1]", "ahb_size", "ahb_burst", "ahb_prot", "ahb_trans[0]", "ahb_wdata[19]", "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]"]
+reason = "single 32-bit transfers at word addresses; no register has those data bits"
+
 # Build folder, which a run may point at a snapshot of the layouts
 [vars]
 build = "build"
