@@ -1303,13 +1303,16 @@ module rob_tb;
 
   // Hold the oldest segment open until the rest of the window is complete, so that every complete flag is set
   // when the release starts, then release the whole window
-  task automatic window_lap(int s, int first);
+  task automatic window_lap(int s, int first, bit duplicates);
     segment_c held;
     held = new_segment(s, first, 2, 5);
     queue_cell(s, first, 0, 0, 32, 0);
-    for (int q = 1; q < 256; q++)
+    for (int q = 1; q < 256; q++) begin
       void'(queue_segment(s, first + q, 1, 1 + q % 32));
-    wait_lane_empty(s, 2000);
+      if (duplicates)
+        queue_cell(s, first + q, 0, 1, 1 + q % 32, 1);
+    end
+    wait_lane_empty(s, 3000);
     wait_cycles(50);
     if (release_expected[s] != (first & 12'hFFF))
       fail($sformatf("stream %0d released up to %0d past its open segment %0d", s, release_expected[s],
@@ -1387,10 +1390,13 @@ module rob_tb;
     queue_cell(2, base + 1, 8, 0, 32, 0);
     queue_cell(2, base + 2, 4, 0, 32, 0);
 
-    // Stream 0 laps its window from sequence 68 (mod 256)
+    // Stream 0 laps its window from sequence 68 (mod 256) with a duplicate behind every cell. Its cells stay
+    // unread until the lap is released, so that the frees of the duplicates meet banks filled far up.
     wait_lane_empty(0, 2000);
     wait_released(0, start[0] + 2, 2000);
-    window_lap(0, start[0] + 3);
+    host_reading = 0;
+    window_lap(0, start[0] + 3, 1);
+    host_reading = 1;
 
     // The window of stream 1 is full, so its lane must refuse for a long time
     wait_cycles(800);
