@@ -1607,12 +1607,11 @@ module rob_tb;
       end
     drain(2000);
     host_reading = 0;
-    for (int q = 0; q < 4; q++) begin
-      void'(queue_segment(0, generator_next[0]++, 6, 11));
-      void'(queue_segment(3, generator_next[3]++, 6, 11));
-    end
-    wait_lane_empty(0, 1000);
-    wait_lane_empty(3, 1000);
+    for (int q = 0; q < 4; q++)
+      for (int s = 0; s < STREAMS; s++)
+        void'(queue_segment(s, generator_next[s]++, 6, 11));
+    for (int s = 0; s < STREAMS; s++)
+      wait_lane_empty(s, 1000);
     wait_cycles(100);
     reread = 1;
     host_reading = 1;
@@ -1908,6 +1907,9 @@ module rob_tb;
     u_ahb.write(REG_SNAPSHOT, 1, resp);
     if (!resp)
       fail("SNAPSHOT write in core reset answered OKAY");
+    u_ahb.read(REG_SNAPSHOT, value, resp);
+    if (!resp)
+      fail("SNAPSHOT read in core reset answered OKAY");
     reg_expect(REG_STATUS, 0, 32'h1, "STATUS bit 0 in core reset");
     wait_cycles(30);
 
