@@ -64,6 +64,45 @@ what = "unread_input"
 names = ["ahb_addr[0]", "ahb_addr[1]", "ahb_size", "ahb_burst", "ahb_prot", "ahb_trans[0]", "ahb_wdata[19]", "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]"]
 reason = "single 32-bit transfers at word addresses; no register has those data bits"
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "core reset synchronizer: asserted asynchronously, released after two clk edges"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset_sync.stage1", "u_fabric_reset_sync.stage2"]
+reason = "fabric reset synchronizer: asserted asynchronously, released after two fabric_clk edges"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+to = ["reset_stage1", "slice_reset_n", "lane_reset_n", "allocator_reset_n", "crossbar_reset_n", "network_reset_n", "read_reset_n", "east_reset_n", "control_reset_n", "spine_reset_n"]
+reason = "these registers fan out the synchronized core reset, which falls asynchronously and rises only at a clk edge; a sample taken as it falls may settle a cycle late, while the reset is held for at least 16 cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.core_ready", "u_control.u_config_cdc.acknowledge", "u_control.u_config_cdc.holding_arm", "u_control.u_config_cdc.request", "u_control.u_status_cdc.acknowledge", "u_control.u_status_cdc.request"]
+reason = "four-phase request and acknowledge levels and the core-up level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_config_cdc.holding"]
+to = ["u_control.u_config_cdc.core_config"]
+reason = "configuration word held without reset and loaded only while the handshake is idle, taken under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_status_cdc.snapshot"]
+to = ["u_control.u_ahb_slave.ahb_rdata"]
+reason = "snapshot loaded in the edge that raises the acknowledge, read only once the synchronized acknowledge shows no snapshot in flight"
+
 # Build folder, which a run may point at a snapshot of the layouts
 [vars]
 build = "build"
