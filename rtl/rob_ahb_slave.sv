@@ -225,11 +225,19 @@ module rob_ahb_slave (
             config_written <= 1'b1;
           end
           OFFSET_START_SEQUENCE: begin
-            start_sequence[stream*12 +: 12] <= ahb_wdata[11:0];
+            for (int index = 0; index < 6; index++) begin
+              if (stream == 3'(index)) begin
+                start_sequence[index*12 +: 12] <= ahb_wdata[11:0];
+              end
+            end
             config_written <= 1'b1;
           end
           OFFSET_QUOTA: begin
-            quota[stream*13 +: 13] <= ahb_wdata[12:0];
+            for (int index = 0; index < 6; index++) begin
+              if (stream == 3'(index)) begin
+                quota[index*13 +: 13] <= ahb_wdata[12:0];
+              end
+            end
             config_written <= 1'b1;
           end
           default: begin
