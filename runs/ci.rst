@@ -2,13 +2,15 @@ Continuous integration
 ======================
 
 CI runs ``make test`` on every landing. You start it the way CI does with ``bash .ci/run`` in a clean
-checkout that has the shared folder beside it. The script installs the packages that the checks use, empties
+checkout; sign-off's ``lock`` check compares the locked limits with the copy that the machine keeps beside the
+checkout. The script installs the packages that the checks use, empties
 the checkout's own ``build`` folder and runs ``make test`` with four threads. Where ``build`` is a link to the
 team's build folder, the script points it at ``build/ci`` below that folder first, so that the team's results
 stay. Each step prints its time, and the list of times is kept in
 ``build/ci/times.txt`` of the run.
 
-``make test`` runs sign-off's ``lock``, ``design`` and ``bench`` checks on both levels, then ``ci-flow``:
+``make test`` runs sign-off's ``lock``, ``design``, ``bench`` and ``mutants`` checks on both levels, then
+``ci-flow``:
 
 #. synthesis and the whole flow of the slice through detailed routing, the final DEF, GDS and its views;
 #. synthesis of the top, which then reads the slice's views, and the top's flow through detailed routing,
