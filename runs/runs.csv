@@ -18,3 +18,5 @@ layout-2,14d2d79,rob_top,post_cts,20.5,0,5.7,,,18743
 layout-2,14d2d79,rob_top,global_route,33.4,0,7.4,0,,20700
 layout-2,14d2d79,rob_top,detail_route,22.6,0,3.8,,0,20700
 layout-2,14d2d79,rob_top,final,18.4,0,6.6,0,0,20754
+ci-8698555,8698555,rob_slice,final,39.5,0,13.2,0,0,20653
+ci-8698555,8698555,rob_top,final,28.1,0,5.8,0,0,
