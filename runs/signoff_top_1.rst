@@ -6,8 +6,9 @@ The first whole ``signoff run signoff/rob_top.toml`` judged layout-2 (both level
 RTL assertions removed from the ingress lane and the top's budgets for its scan ports in functional mode. The
 slice's own whole run on this layout was not made, so the check ``levels`` cannot pass.
 
-The run started at 19:37 with eight cores and had not ended when this record was written, 2 hours in: the
-DRC deck runs the die in windows, and timing, drop, DRC and LVS had not reported. The checks that had reported:
+The run started with eight cores and was stopped after 2 hours 10 minutes, before timing, drop, DRC and LVS
+had reported (the DRC deck runs the die in windows, one after another), so that CI could have the machine. It
+gave no verdict. The checks that had reported:
 
 .. list-table::
    :header-rows: 1
