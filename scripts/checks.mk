@@ -8,10 +8,10 @@ OPENROAD ?= openroad
 ROUTED ?= 6_final
 SLICE_ABSTRACT_LEF = $(BUILD)/rob_slice/abstract/rob_slice.lef
 
-# Activity of the testbench's sustained workload and of an idle run, as VCD
+# Activity of the testbench's sustained workload and of its idle window, as VCD
 WORKLOAD_ACTIVITY ?= $(CHECKS_DIR)/activity/workload.vcd
 IDLE_ACTIVITY ?= $(CHECKS_DIR)/activity/idle.vcd
-ACTIVITY_SCOPE ?= rob_tb/dut
+ACTIVITY_SCOPE ?= rob_activity/bench/dut
 
 # Newest placed or routed layout of a level, else its netlist
 level_layout = $(or $(lastword $(sort $(wildcard $(BUILD)/$(1)/[4-6]_*.def))),$(BUILD)/$(1)/1_synth.v)
@@ -106,12 +106,27 @@ check-flat-timing:
 check-flat-timing-bad:
 	$(call expect_fail,scripts/check_flat_timing $(case_hierarchy) --work $(CHECKS_DIR)/flat_timing_bad,check-flat-timing-bad)
 
+# Dump a window of the sustained workload and one of the idle time after it, from the routed netlists
+ACTIVITY_NETLISTS = $(BUILD)/rob_slice/$(ROUTED).v $(BUILD)/rob_top/$(ROUTED).v
+
+.PHONY: activity
+activity: $(WORKLOAD_ACTIVITY) $(IDLE_ACTIVITY)
+
+$(WORKLOAD_ACTIVITY) $(IDLE_ACTIVITY) &: $(ACTIVITY_NETLISTS) $(wildcard tb/*.sv) sim/write_activity \
+  sim/rob_activity.sv sim/rob_activity.cpp sim/fakeram_256x64.sv sim/fakeram7_256x32.sv
+	sim/write_activity --build '$(ACTIVITY_BUILD)' --run '$(ACTIVITY_RUN)' --liberty '$(LIB_TT)' \
+	  $(foreach netlist,$(ACTIVITY_NETLISTS),--netlist $(netlist)) --workload $(WORKLOAD_ACTIVITY) \
+	  --idle $(IDLE_ACTIVITY) --work $(CHECKS_DIR)/activity/work
+
 # Idle standard-cell power against the sustained workload
-check-idle-power:
+check-idle-power: $(WORKLOAD_ACTIVITY) $(IDLE_ACTIVITY)
 	scripts/check_idle_power $(hierarchy_inputs) --workload $(WORKLOAD_ACTIVITY) --idle $(IDLE_ACTIVITY) \
 	  --scope $(ACTIVITY_SCOPE) --work $(CHECKS_DIR)/idle_power
 
+# The failing input must fail on its figure, not on a report that could not be read
 check-idle-power-bad:
 	$(call expect_fail,scripts/check_idle_power $(case_hierarchy) \
 	  --workload tests/cases/check_idle_power/case_busy.vcd --idle tests/cases/check_idle_power/case_busy.vcd \
 	  --scope tb/dut --work $(CHECKS_DIR)/idle_power_bad,check-idle-power-bad)
+	@tail -1 $(CHECKS_DIR)/check-idle-power-bad.log | grep -q 'idle_power_percent [0-9]' \
+	  || { echo "check-idle-power-bad: the check failed without a figure"; exit 1; }
