@@ -33,7 +33,18 @@ switch $::env(TASK) {
     puts "FLAT hold_wns [format %.1f [sta::worst_slack -min]] hold_tns [format %.1f [sta::total_negative_slack -min]]"
   }
   power {
-    read_vcd -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY)
-    report_power -digits 6
+    # Replace the clocks by one on no pin, since power takes a clock pin's activity from its clock and would
+    # ignore the dump, which alone shows the gated branches standing still
+    set period [lindex [lsort -real [lmap clock [all_clocks] {get_property $clock period}]] 0]
+    delete_clock [all_clocks]
+    create_clock -name activity_reference -period $period
+
+    # Report each dump in turn, all of them from one simulation with the same signals
+    foreach {case activity} $::env(ACTIVITY) {
+      puts "POWER $case $activity"
+      read_vcd -scope $::env(ACTIVITY_SCOPE) $activity
+      report_activity_annotation
+      report_power -digits 6 > [file join $::env(POWER_REPORTS) $case.rpt]
+    }
   }
 }
