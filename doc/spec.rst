@@ -464,7 +464,10 @@ streams 0 to 2, read ports 0 to 2 and the descriptors of streams 3 to 5. The AHB
 on M7 on the north edge over the middle column, where the top row leaves the top only M7. The strip above the
 top row gives their wires room to step sideways onto a free track. The cells of the top (12,926 um2 at
 synthesis, First synthesis) go in the two bands and the spine, where they fill about 15% of the area. The spine
-is sized by its wires, not its cells.
+is sized by its wires, not its cells. Global placement keeps out of a band 5 um deep along each slice's pin edge,
+because every wire into a slice turns onto its pins there. Without the band the placer packed registers and
+repair buffers against the pins, and the detailed route of one netlist ended with 3,316 shorts and spacing
+markers under the top row's pin edge (Layouts 3 and 4).
 
 Clocking and clock gating
 -------------------------

@@ -6,6 +6,7 @@ set_thread_count $::env(NUM_THREADS)
 set step $::env(CTS_STEP)
 source $::env(TECH_DIR)/tech.tcl
 source $::env(FLOW_DIR)/settings_$level.tcl
+source $::env(FLOW_DIR)/scan.tcl
 
 # Read technology and the slow and fast corners
 define_corners SS FF
@@ -148,7 +149,6 @@ switch $step {
     }
 
     # Report insertion delay and skew at both corners
-    # The slack above is against port budgets from an ideal clock, until the next stage reads them again.
     set lines [cell_lines $block]
     dict for {root count} $roots {
       lappend lines "SRAM clock pins under $root $count"
@@ -161,7 +161,11 @@ switch $step {
     }
 
     write_db $build/5_1_cts.odb
-    write_summary $build/reports/5_1_cts.rpt cts $lines
+
+    # Read the constraints again with the tree built, so that the port budgets follow it
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    write_summary $build/reports/5_1_cts.rpt clock_tree $lines
   }
 
   repair {
@@ -171,11 +175,9 @@ switch $step {
     repair_timing -setup -setup_margin $cts_setup_margin
 
     # Repair hold at both corners, with the shift paths timed
-    # The functional constraints hold the scan enable at 0, which leaves the paths from QN to SI without a
-    # hold check. The enable is freed for this repair alone.
-    unset_case_analysis [get_ports $scan_enable_port]
+    scan_shift_paths 1
     repair_timing -hold -hold_margin $hold_margin
-    set_case_analysis 0 [get_ports $scan_enable_port]
+    scan_shift_paths 0
 
     # Legalize
     detailed_placement

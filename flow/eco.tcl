@@ -5,6 +5,7 @@ set build $::env(BUILD_DIR)
 set_thread_count $::env(ROUTE_THREADS)
 source $::env(TECH_DIR)/tech.tcl
 source $::env(FLOW_DIR)/settings_$level.tcl
+source $::env(FLOW_DIR)/scan.tcl
 
 # Read technology, the routed checkpoint and the slow and fast corners
 define_corners SS FF
@@ -63,10 +64,15 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair setup and hold on the extracted wires
+# Repair slew, load, setup and hold on the extracted wires
+# Slew is repaired with the scan enable free, because the timer gives a net that case analysis holds constant
+# no transition, so the enable's tree went unrepaired and sign-off found its last buffers over the limit.
 # Hold repair keeps the scan enable at 0 here, because the shift paths were repaired before routing and the
 # remaining slack is reported below.
 global_route -start_incremental
+scan_shift_paths 1
+repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
+scan_shift_paths 0
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
@@ -117,9 +123,9 @@ write_spef $build/6_3_eco.spef
 read_spef $build/6_3_eco.spef
 set after [slack_line after]
 puts "eco: $after"
-unset_case_analysis [get_ports $scan_enable_port]
+scan_shift_paths 1
 set shift_hold [sta::worst_slack -min]
-set_case_analysis 0 [get_ports $scan_enable_port]
+scan_shift_paths 0
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $build/reports/6_3_paths.rpt
 

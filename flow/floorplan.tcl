@@ -241,6 +241,30 @@ dict for {y_low members} $spans {
 }
 puts "floorplan: $blocked gaps under $gap_limit um blocked"
 
+# Keep global placement off each slice's pin edge
+# Every wire into a slice turns onto its pins in the last few micrometres of the spine, where the placer had
+# packed the spine's registers and repair buffers. The router then ended with thousands of shorts and spacing
+# markers on M2, M4 and M6 in a 20 um band under the top row's pin edge. The blockage is soft, so that taps
+# stay and legalization may still use the rows.
+if {[info exists pin_edge_band]} {
+  set die [$block getDieArea]
+  set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set x_low [ord::dbu_to_microns [$box xMin]]
+    set x_high [ord::dbu_to_microns [$box xMax]]
+    if {[$box yMax] < $die_middle} {
+      set y_low [ord::dbu_to_microns [$box yMax]]
+      set y_high [expr {$y_low + $pin_edge_band}]
+    } else {
+      set y_high [ord::dbu_to_microns [$box yMin]]
+      set y_low [expr {$y_high - $pin_edge_band}]
+    }
+    create_blockage -region [list $x_low $y_low $x_high $y_high] -soft
+  }
+  puts "floorplan: [llength $macros] pin edges kept clear over $pin_edge_band um"
+}
+
 # Move a pin position off the supply straps that the grid will lay on its layer
 proc clear_of_straps {along layer straps gap} {
   foreach strap $straps {

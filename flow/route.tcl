@@ -6,6 +6,7 @@ set_thread_count $::env(NUM_THREADS)
 set step $::env(ROUTE_STEP)
 source $::env(TECH_DIR)/tech.tcl
 source $::env(FLOW_DIR)/settings_$level.tcl
+source $::env(FLOW_DIR)/scan.tcl
 
 # Read technology and the slow and fast corners
 define_corners SS FF
@@ -93,9 +94,9 @@ switch $step {
     repair_timing -setup -setup_margin $global_route_setup_margin
 
     # Repair hold, with the shift paths timed
-    unset_case_analysis [get_ports $scan_enable_port]
+    scan_shift_paths 1
     repair_timing -hold -hold_margin $hold_margin
-    set_case_analysis 0 [get_ports $scan_enable_port]
+    scan_shift_paths 0
 
     # Legalize and route the changed nets again
     detailed_placement

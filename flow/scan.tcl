@@ -281,5 +281,38 @@ proc scan_input_buffer {block port} {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
+
+  # Keep the buffer through repair, whose buffer removal took it out of two of the slice's four chains
+  $buffer setDoNotTouch 1
   return $net
+}
+
+# Time the shift paths for hold repair, or take them out of the functional timing again
+# The functional constraints hold the scan enable at 0 and false-path the scan ports, which leaves the paths from
+# scan_in and each QN to SI without a hold check. The shift budgets have the same 0 ps hold as the functional ones.
+# The functional constraints also leave the asynchronous reset ports without a hold check, since a reset
+# synchronizer follows each. Shift mode drives them 0 ps after their clock's edge at the registers, so their
+# removal checks at the synchronizers' flops are timed here too, with the arrival test_reset_margin earlier.
+proc scan_shift_paths {timed} {
+  global scan_enable_port scan_in_port scan_out_port test_reset_ports test_reset_margin
+  set enable [get_ports $scan_enable_port]
+  set inputs [get_ports "$scan_in_port\[*\]"]
+  set outputs [get_ports "$scan_out_port\[*\]"]
+  if {$timed} {
+    unset_case_analysis $enable
+    unset_path_exceptions -from $inputs
+    unset_path_exceptions -to $outputs
+    foreach {port clock} $test_reset_ports {
+      unset_path_exceptions -hold -from [get_ports $port]
+      set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$test_reset_margin}] [get_ports $port]
+    }
+  } else {
+    set_case_analysis 0 $enable
+    set_false_path -from $inputs
+    set_false_path -to $outputs
+    foreach {port clock} $test_reset_ports {
+      unset_input_delay -clock $clock -min [get_ports $port]
+      set_false_path -hold -from [get_ports $port]
+    }
+  }
 }

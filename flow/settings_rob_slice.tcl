@@ -70,6 +70,9 @@ set macro_grids {
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
+# The slice has no asynchronous reset port: its reset arrives synchronized from the top.
+set test_reset_ports {}
+set test_reset_margin 0
 set scan_chain_plan {clk {0 1 2 3}}
 set scan_band 10.0
 # Chains run in rows, along the logic band.
@@ -93,15 +96,25 @@ set sram_master_pattern {^fakeram}
 set sram_clock_pin clk
 # Setup slack that the stage keeps in hand for routing detours and coupling (ps).
 set cts_setup_margin 30
+# The tree stage ends before setup repair, which recovered up to 80 ps on the slice, so its slack lies
+# further from the routed figure (ps).
+set clock_tree_setup_margin 100
 # Hold slack kept at the fast corner, which a slice read flat in the top can lose in part (ps).
 set hold_margin 12
 set routed_hold_margin 10
+# Slew and load margin of the routed repair, in percent of the library's limits, for the gap between the flow's
+# extraction and sign-off's (about 3% in wire capacitance on the slice).
+set routed_slew_margin 5
 
 # Routing
 set clock_bottom_layer M4
 # Setup slack that global routing keeps in hand for the detailed router's layers and vias (ps).
 set global_route_setup_margin 25
 set detailed_route_iterations 64
+# The ECO's hold buffers and the fill still move the slack of the routed layout, by up to 5 ps at layout-2 (ps).
+set detail_route_setup_margin 10
+# Only the fill follows the ECO (ps).
+set eco_setup_margin 5
 
 # Finishing
 set filler_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}

@@ -24,6 +24,8 @@ set north_strip 2.16
 set spine_tracks_per_um 49.4
 set spine_track_use 0.70
 set channel_min 14.0
+# Band along each slice's pin edge that global placement leaves free (um)
+set pin_edge_band 5.0
 set macro_halo 2.0
 set tap_distance 25.0
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -93,21 +95,38 @@ set sram_master_pattern {^fakeram}
 set sram_clock_pin clk
 # Setup slack that the stage keeps in hand for routing detours and coupling (ps).
 set cts_setup_margin 30
+# The tree stage ends before setup repair, which recovered up to 80 ps on the slice, so its slack lies
+# further from the routed figure (ps).
+set clock_tree_setup_margin 100
 set hold_margin 5
 set routed_hold_margin 0
+# Slew and load margin of the routed repair, in percent of the library's limits, for the gap between the flow's
+# extraction and sign-off's (about 3% in wire capacitance on the slice).
+set routed_slew_margin 5
 
 # Routing
 set clock_bottom_layer M4
 # Setup slack that global routing keeps in hand for the detailed router's layers and vias (ps).
 set global_route_setup_margin 25
-# The route ends after eight iterations, so that a top that does not close still reaches its ECO and GDS. One
-# netlist stalled near 600 markers at the pin edge of the middle slice of the top row, at four minutes an iteration.
-set detailed_route_iterations 8
+# Extraction refuses a layout with a short, so the route runs until it is clean. With the pin edges kept clear,
+# one netlist fell from 64,364 markers to 145 in eight iterations and to none in 23, in half an hour.
+set detailed_route_iterations 64
+# The ECO's hold buffers and the fill still move the slack of the routed layout, by up to 5 ps at layout-2 (ps).
+set detail_route_setup_margin 10
+# Only the fill follows the ECO (ps).
+set eco_setup_margin 5
 
 # Scan
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
+# Asynchronous reset ports with their clocks, timed for removal in every hold repair as shift mode times them.
+# Shift mode drives them from the tester and test mode's bypass takes them past the synchronizers, so sign-off
+# checks removal at the synchronizers' flops, which the functional constraints leave unchecked.
+set test_reset_ports {rst_n clk fabric_rst_n fabric_clk}
+# The hold repair times them this much earlier than shift mode does, because routing moves their slack after
+# the repair and the ECO repairs hold with these ports untimed (ps).
+set test_reset_margin 20
 set scan_chain_plan {clk {24 25 26 27 28} fabric_clk {29}}
 set scan_band 10.0
 # Chains run in columns, because rows beside the slices hold flops only in the two bands, 590 um apart.
