@@ -8,6 +8,7 @@ module rob_tb;
   // Run options
   string test_name = "workload";
   real period_ns = 0.909;
+  real fabric_half_ns = 1.0;
   int seed = 1;
 
   // Clocks, resets and test pins
@@ -331,6 +332,17 @@ module rob_tb;
   int scavenge_next = 0;
   int scavenge_hits = 0;
   int scavenge_misses = 0;
+
+  // Reads of one bank on every port
+  bit hammering = 0;
+  int hammer_slice = 0;
+  int hammer_bank [PORTS];
+  int hammer_next = 0;
+
+  // Host read filter and rounds of three reads
+  bit [STREAMS-1:0] host_streams = '1;
+  int three_bank_rounds = 0;
+
   int descriptor_mode [STREAMS];
   bit descriptor_waiting [STREAMS];
   logic [63:0] descriptor_held [STREAMS];
@@ -475,6 +487,25 @@ module rob_tb;
     return request;
   endfunction
 
+  function automatic read_t hammer_request(int r);
+    read_t request;
+    request.handle = hammer_slice << 10 | hammer_bank[r] << 8 | (240 + hammer_next);
+    request.segment = -1;
+    request.position = 0;
+    request.expect_not_stored = 1;
+    request.either = 0;
+    request.accept_cycle = 0;
+    hammer_next = (hammer_next + 1) % 16;
+    return request;
+  endfunction
+
+  // Read only the cells of the streams chosen, and every stale handle
+  function automatic bit host_wants(read_t request);
+    if (request.segment < 0 || !segment_by_id.exists(request.segment))
+      return 1;
+    return host_streams[segment_by_id[request.segment].stream];
+  endfunction
+
   // A guessed handle finds nothing, or a single-cell segment that no read has returned yet
   function automatic void check_scavenged(int r, read_t request);
     segment_c segment;
@@ -545,7 +576,7 @@ module rob_tb;
     latency_count++;
 
     // Every uncontended read takes the same number of cycles
-    if (host_mode == 2) begin
+    if (host_mode >= 2) begin
       if (latency_uncontended < 0)
         latency_uncontended = cycle - request.accept_cycle - 1;
       else if (cycle - request.accept_cycle - 1 != latency_uncontended)
@@ -619,6 +650,7 @@ module rob_tb;
   bit lane_hold [STREAMS];
   int lane_idle_percent [STREAMS];
   int lane_refused [STREAMS];
+  int last_valid_cycle [STREAMS];
   longint offered_beats [STREAMS];
   longint accepted_beats [STREAMS];
   int accepted_cells [STREAMS];
@@ -710,6 +742,7 @@ module rob_tb;
   function automatic void drive_inputs();
     int used_banks [PORTS];
     int outstanding_total;
+    int outstanding_before;
 
     // Note each ready before the inputs change, since every ready comes from a register
     for (int s = 0; s < STREAMS; s++)
@@ -733,6 +766,7 @@ module rob_tb;
       end
       ingress_valid[s] = lane_busy[s];
       if (lane_busy[s]) begin
+        last_valid_cycle[s] = cycle;
         ingress_data[s] = lane_beat[s] == 0 ? lane_cell[s].data[127:0] : lane_cell[s].data[255:128];
         ingress_tag[s] = make_tag(lane_cell[s].sequence_number, lane_cell[s].index, lane_cell[s].last, lane_cell[s].bytes);
       end else if (scramble_idle_inputs) begin
@@ -760,6 +794,13 @@ module rob_tb;
           port_has[r] = 1;
         end
 
+    if (hammering)
+      for (int r = 0; r < PORTS; r++)
+        if (!port_has[r]) begin
+          port_current[r] = hammer_request(r);
+          port_has[r] = 1;
+        end
+
     // Read requests, spread over banks unless a clash is asked for
     outstanding_total = 0;
     for (int r = 0; r < PORTS; r++) begin
@@ -768,6 +809,7 @@ module rob_tb;
       outstanding_total += port.outstanding.size() + port_has[r];
       used_banks[r] = port_has[r] ? bank_of(port_current[r].handle) : -1;
     end
+    outstanding_before = outstanding_total;
     for (int r = 0; r < PORTS; r++) begin
       bit want_clash;
       int chosen;
@@ -775,11 +817,15 @@ module rob_tb;
         continue;
       if (host_mode == 2 && outstanding_total > 0)
         continue;
+      if (host_mode == 3 && outstanding_before > 0)
+        continue;
       want_clash = r > 0 && used_banks[r - 1] >= 0 && $urandom_range(0, 99) < clash_percent;
       chosen = -1;
-      for (int i = 0; i < ready_pool.size() && i < 64 && chosen < 0; i++) begin
+      for (int i = 0; i < ready_pool.size() && (i < 64 || host_streams != '1) && chosen < 0; i++) begin
         int bank;
         bit taken;
+        if (!host_wants(ready_pool[i]))
+          continue;
         bank = bank_of(ready_pool[i].handle);
         taken = 0;
         for (int q = 0; q < PORTS; q++)
@@ -798,6 +844,8 @@ module rob_tb;
         outstanding_total++;
       end
     end
+    if (host_mode == 3 && outstanding_before == 0 && port_has[0] && port_has[1] && port_has[2])
+      three_bank_rounds++;
     for (int r = 0; r < PORTS; r++) begin
       read_valid[r] = port_has[r];
       read_handle[r] = port_has[r] ? 13'(port_current[r].handle) : scramble_idle_inputs ? 13'($urandom()) : 13'h0;
@@ -1089,6 +1137,14 @@ module rob_tb;
     return 1;
   endfunction
 
+  // Check that idle streams refuse
+  function automatic void check_idle_ready();
+    for (int s = 0; s < STREAMS; s++)
+      if (cycle - last_valid_cycle[s] > 20 && ingress_ready[s] === 1'b1)
+        fail($sformatf("ingress%0d_ready high with the lane empty and valid low for %0d cycles", s,
+                       cycle - last_valid_cycle[s]));
+  endfunction
+
   // Stop opening segments and wait until everything sent has been released and read
   task automatic drain(int limit);
     int start;
@@ -1119,6 +1175,8 @@ module rob_tb;
                    lane_cell[s].sequence_number, lane_cell[s].index, lane_refused[s]);
     end
     wait_cycles(64);
+    if (quiet())
+      check_idle_ready();
   endtask
 
   // Check the counters and the free handle count once everything is read
@@ -1259,12 +1317,106 @@ module rob_tb;
     host_mode = 2;
     host_reading = 1;
     drain(4000);
+
+    // Take three reads on three slices together
+    host_reading = 0;
+    for (int k = 0; k < 3; k++)
+      void'(queue_segment(2 * k, generator_next[2 * k]++, 16, 5 + k));
+    for (int k = 0; k < 3; k++)
+      wait_lane_empty(2 * k, 1000);
+    wait_cycles(100);
+    host_mode = 3;
+    host_reading = 1;
+    drain(4000);
+    $display("cycle %0d: %0d rounds of three reads taken together", cycle, three_bank_rounds);
+    if (three_bank_rounds < 12)
+      fail($sformatf("only %0d rounds of three reads on three banks, expected 16", three_bank_rounds));
     $display("cycle %0d: %0d reads, mean latency %0d.%0d cycles", cycle, latency_count,
              latency_count == 0 ? 0 : int'(latency_sum / latency_count),
              latency_count == 0 ? 0 : int'((latency_sum * 10 / latency_count) % 10));
     $display("FIGURE read_latency_cycles %0d", latency_max);
     check_counters(1);
     finish_run();
+  endtask
+
+  // Refill the pools of a slice from its lowest entries, so that its top entries stay free for stale reads
+  task automatic cycle_pools(int s);
+    host_reading = 0;
+    for (int q = 0; q < 16 * BANKS; q++)
+      void'(queue_segment(s, generator_next[s]++, 1, 1 + q % 32));
+    wait_lane_empty(s, 1000);
+    wait_released(s, generator_next[s] - 1, 200);
+    host_reading = 1;
+    drain(1000);
+  endtask
+
+  // Require each segment to be released within a limit of its last cell while the reads go on
+  task automatic release_under_reads(int s, int first, int count, int limit, int start);
+    int complete_cycle [];
+    int oldest;
+    segment_c segment;
+    complete_cycle = new[count];
+    foreach (complete_cycle[q])
+      complete_cycle[q] = -1;
+    oldest = 0;
+    while (oldest < count && cycle - start < 400 + 20 * count + limit) begin
+      wait_cycles(1);
+      for (int q = oldest; q < count; q++) begin
+        segment = find_segment(s, first + q);
+        if (complete_cycle[q] < 0 && (segment == null || segment.complete()))
+          complete_cycle[q] = cycle;
+      end
+      while (oldest < count && is_released(s, first + oldest))
+        oldest++;
+      if (oldest < count && complete_cycle[oldest] >= 0 && cycle - complete_cycle[oldest] >= limit) begin
+        fail($sformatf("stream %0d sequence %0d not released after %0d cycles of reads on every port", s,
+                       (first + oldest) & 12'hFFF, cycle - complete_cycle[oldest]));
+        return;
+      end
+    end
+    if (oldest < count)
+      fail($sformatf("stream %0d sequence %0d neither complete nor released after %0d cycles of reads", s,
+                     (first + oldest) & 12'hFFF, cycle - start));
+  endtask
+
+  // Read banks of a slice on every port and cycle while its stream sends. Reads are held whenever a queue of the
+  // bank reaches three entries, so the stream takes all its cells, but link writes below that may wait until
+  // the reads stop, so the release is judged only after them. A release limit judges it during the reads.
+  task automatic starve_case(int s, int count, int bank0, int bank1, int bank2, int release_limit = 0);
+    int start;
+    int first;
+    int released;
+
+    // Open the segments, then send their cells in turn
+    first = generator_next[s];
+    for (int q = 0; q < count; q++)
+      void'(new_segment(s, first + q, 8, 1 + q % 32));
+    generator_next[s] = first + count;
+    for (int i = 0; i < 8; i++)
+      for (int q = 0; q < count; q++)
+        queue_cell(s, first + q, i, i == 7, i == 7 ? 1 + q % 32 : 32, 0);
+    while (streams[s].lane_queue.size() > count * 6)
+      wait_cycles(1);
+    hammer_slice = s;
+    hammer_bank = '{bank0, bank1, bank2};
+    hammering = 1;
+    start = cycle;
+    released = released_by_status[s][STATUS_COMPLETE];
+    if (release_limit == 0) begin
+      wait_lane_empty(s, 400 + 20 * count);
+      wait_cycles(200);
+    end else begin
+      fork
+        wait_lane_empty(s, 400 + 20 * count);
+        release_under_reads(s, first, count, release_limit, start);
+      join
+    end
+    $display("cycle %0d: ports 0 to 2 read banks %0d, %0d and %0d of slice %0d in every cycle for %0d cycles", cycle,
+             bank0, bank1, bank2, s, cycle - start);
+    $display("  stream %0d sent all its cells and released %0d of %0d segments meanwhile", s,
+             released_by_status[s][STATUS_COMPLETE] - released, count);
+    hammering = 0;
+    wait_released(s, first + count - 1, 500);
   endtask
 
   // Response order and data under bank clashes, and descriptor ready at random
@@ -1297,6 +1449,32 @@ module rob_tb;
     $display("cycle %0d: %0d descriptors after random descriptor ready", cycle, descriptors_seen);
     clash_percent = 0;
     drain(8000);
+    cycle_pools(5);
+    starve_case(5, 24, 1, 0, 2);
+    drain(2000);
+    cycle_pools(0);
+    starve_case(0, 24, 0, 1, 2);
+    drain(2000);
+    check_counters(1);
+    finish_run();
+  endtask
+
+  // Releases while reads take the banks of the stream's slice in every cycle
+  task automatic test_starvation();
+    int start [STREAMS];
+    watchdog_cycles = 12000;
+    power_on_reset();
+    random_starts(start);
+    enable_all(start);
+
+    // A release follows its last cell by a few tens of cycles even while reads are held for busy banks, so
+    // 1,500 cycles is far more than a queue of four entries can need
+    cycle_pools(5);
+    starve_case(5, 24, 1, 0, 2, 1500);
+    drain(4000);
+    cycle_pools(0);
+    starve_case(0, 24, 0, 1, 2, 1500);
+    drain(4000);
     check_counters(1);
     finish_run();
   endtask
@@ -1538,12 +1716,106 @@ module rob_tb;
     finish_run();
   endtask
 
+  // Write the last cell of a slice at a chosen entry and read it back. The entry must then be free in every
+  // bank of the slice.
+  task automatic last_entry_case(int s, int entry);
+    int found;
+    segment_c segment;
+    host_reading = 0;
+    for (int q = 0; q < (entry - 15) * BANKS; q++)
+      void'(queue_segment(s, generator_next[s]++, 1, 1 + q % 32));
+    wait_lane_empty(s, 3000);
+    found = -1;
+    for (int q = 0; q < 30 * BANKS && found < 0; q++) begin
+      segment = queue_segment(s, generator_next[s]++, 1, 1 + q % 32);
+      wait_released(s, segment.sequence_number, 400);
+      if (segment.released && segment.head >> 10 == s && (segment.head & 255) == entry)
+        found = segment.head;
+    end
+    if (found < 0)
+      fail($sformatf("no cell of stream %0d was written at entry %0d of slice %0d", s, entry, s));
+    else
+      $display("cycle %0d: last cell of slice %0d written at handle 0x%04h", cycle, s, found);
+    host_reading = 1;
+    drain(3000);
+    for (int bank = 0; bank < BANKS; bank++)
+      offer_stale(s << 10 | bank << 8 | entry);
+    drain(1000);
+  endtask
+
+  // Queue whole segments, and a second copy of every fifth cell if asked
+  task automatic queue_segments(int s, int count, int cells, bit duplicates);
+    int first;
+    first = generator_next[s];
+    for (int q = 0; q < count; q++)
+      void'(queue_segment(s, generator_next[s]++, cells, 1 + q % 32));
+    if (duplicates)
+      for (int q = 0; q < count; q++)
+        for (int i = q % 5; i < cells; i += 5)
+          queue_cell(s, first + q, i, i == cells - 1, i == cells - 1 ? 1 + q % 32 : 32, 1);
+  endtask
+
+  function automatic int unretired_of(int s);
+    stream_c state;
+    int total;
+    state = streams[s];
+    total = 0;
+    foreach (state.segments[q])
+      total++;
+    return total;
+  endfunction
+
+  // Fill slices until one slice alone has room, so that the cells, links and frees of a stream all land in
+  // the last slice of its rotation
+  task automatic steering_case();
+    int order [5] = '{0, 2, 3, 4, 5};
+    int sent;
+    host_reading = 0;
+    for (int s = 0; s < STREAMS; s++)
+      reg_write(stream_register(s, REG_QUOTA), HANDLES);
+    wait_config();
+
+    // Fill slices 0 and 2 to 5, then send stream 2 into slice 1
+    foreach (order[i])
+      queue_segments(order[i], 768 / 32, 32, 0);
+    foreach (order[i])
+      wait_lane_empty(order[i], 4000);
+    sent = accepted_cells[2];
+    queue_segments(2, 10, 30, 1);
+    wait_lane_empty(2, 2000);
+    wait_released(2, generator_next[2] - 1, 2000);
+    $display("cycle %0d: stream 2 sent %0d cells with slices 0 and 2 to 5 full", cycle, accepted_cells[2] - sent);
+
+    // Empty slice 5, then spill stream 1 into it
+    host_streams = 6'b100000;
+    host_reading = 1;
+    while (unretired_of(5) != 0 && cycle < watchdog_cycles)
+      wait_cycles(16);
+    host_reading = 0;
+    host_streams = '1;
+    sent = accepted_cells[1];
+    queue_segments(1, 20, 32, 1);
+    wait_lane_empty(1, 4000);
+    wait_released(1, generator_next[1] - 1, 2000);
+    $display("cycle %0d: stream 1 sent %0d cells with slices 0 and 2 to 4 full", cycle, accepted_cells[1] - sent);
+
+    host_reading = 1;
+    drain(8000);
+    if (!slices_seen[2][1])
+      fail("no cell of stream 2 reached slice 1, the only slice with room");
+    if (!slices_seen[1][5])
+      fail("no cell of stream 1 reached slice 5, the only slice with room");
+    for (int s = 0; s < STREAMS; s++)
+      reg_write(stream_register(s, REG_QUOTA), QUOTA_RESET);
+    wait_config();
+  endtask
+
   // Full buffer, steering, stale reads and frees under read load
   task automatic test_full();
     int start [STREAMS];
     logic [31:0] value;
     int held_total;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     power_on_reset();
     random_starts(start);
     enable_all(start);
@@ -1623,7 +1895,14 @@ module rob_tb;
       for (int bank = 0; bank < BANKS; bank++)
         offer_stale(handle & ~(3 << 8) | bank << 8);
     drain(2000);
+    last_entry_case(4, 165);
     $display("cycle %0d: %0d reads of entries not stored", cycle, stale_checks);
+
+    // Steer into the one slice with room
+    for (int s = 0; s < STREAMS; s++)
+      slices_seen[s] = 0;
+    steering_case();
+    check_counters(1);
 
     // Frees of duplicates meet queued writes while all ports read
     clash_percent = 30;
@@ -1656,6 +1935,10 @@ module rob_tb;
 
   task automatic test_ecc();
     int start [STREAMS];
+
+    // Run the fabric clock at half rate, since the crossings must not depend on the ratio of the clocks
+    fabric_half_ns = 2.0;
+    $display("rob_tb: fabric period %0.1f ns", 2 * fabric_half_ns);
     watchdog_cycles = 12000;
     power_on_reset();
     random_starts(start);
@@ -1692,6 +1975,7 @@ module rob_tb;
 
     // All idle, then traffic
     wait_cycles(1500);
+    check_idle_ready();
     for (int s = 0; s < STREAMS; s++)
       start_generator(s, 4, 32);
     wait_cycles(1200);
@@ -1961,6 +2245,19 @@ module rob_tb;
     for (int s = 1; s < STREAMS; s++)
       start_generator(s, 4, 32);
     wait_cycles(1200);
+
+    // Test mode passes rst_n around the synchronizers, so raising it with rst_n high resets nothing
+    #(period_ns * 0.1);
+    test_mode = 1;
+    $display("cycle %0d: test mode raised in mid-traffic with rst_n high", cycle);
+    wait_cycles(40);
+    #(period_ns * 0.1);
+    test_mode = 0;
+    wait_cycles(20);
+    reg_expect(REG_STATUS, 1, 32'h1, "STATUS bit 0 after test mode");
+    for (int s = 0; s < STREAMS; s++)
+      reg_expect(stream_register(s, REG_STREAM_CONTROL), 1, 32'h1, $sformatf("STREAM_CONTROL %0d after test mode", s));
+    wait_cycles(200);
     drain(8000);
     check_counters(1);
     finish_run();
@@ -2037,6 +2334,73 @@ module rob_tb;
     finish_run();
   endtask
 
+  function automatic bit ports_busy();
+    for (int r = 0; r < PORTS; r++) begin
+      port_c port;
+      port = ports[r];
+      if (port_has[r] || port.outstanding.size() != 0)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // Fill the buffer with single cells and read back one bank, the only one then with room. Every stream sends
+  // into it while all ports read it in every cycle, so its cell writes wait in a full write queue.
+  task automatic lone_bank_case(int slice, int bank);
+    int first [STREAMS];
+    int start;
+    read_t aside [$];
+    host_reading = 0;
+    for (int s = 0; s < STREAMS; s++)
+      reg_write(stream_register(s, REG_QUOTA), HANDLES);
+    wait_config();
+    for (int s = 0; s < STREAMS; s++)
+      for (int q = 0; q < 256 * BANKS; q++)
+        void'(queue_segment(s, generator_next[s]++, 1, 1 + q % 32));
+    for (int s = 0; s < STREAMS; s++)
+      wait_lane_empty(s, 2000 * BANKS);
+    for (int s = 0; s < STREAMS; s++)
+      wait_released(s, generator_next[s] - 1, 500);
+
+    // Read back this bank alone
+    for (int i = ready_pool.size() - 1; i >= 0; i--)
+      if (bank_of(ready_pool[i].handle) != (slice << 2 | bank)) begin
+        aside.push_back(ready_pool[i]);
+        ready_pool.delete(i);
+      end
+    host_reading = 1;
+    while ((ready_pool.size() != 0 || ports_busy()) && cycle < watchdog_cycles)
+      wait_cycles(4);
+    host_reading = 0;
+    ready_pool = aside;
+    $display("cycle %0d: buffer full but for bank %0d of slice %0d", cycle, bank, slice);
+
+    // Send every stream into the bank
+    for (int s = 0; s < STREAMS; s++) begin
+      first[s] = generator_next[s];
+      for (int q = 0; q < 4; q++)
+        void'(new_segment(s, first[s] + q, 8, 1 + q));
+      generator_next[s] = first[s] + 4;
+      for (int i = 0; i < 8; i++)
+        for (int q = 0; q < 4; q++)
+          queue_cell(s, first[s] + q, i, i == 7, i == 7 ? 1 + q : 32, 0);
+    end
+    hammer_slice = slice;
+    hammer_bank = '{bank, bank, bank};
+    hammering = 1;
+    start = cycle;
+    for (int s = 0; s < STREAMS; s++)
+      wait_lane_empty(s, 1500);
+    wait_cycles(200);
+    hammering = 0;
+    $display("cycle %0d: %0d cells sent into the bank while all ports read it for %0d cycles", cycle, STREAMS * 32,
+             cycle - start);
+    for (int s = 0; s < STREAMS; s++)
+      reg_write(stream_register(s, REG_QUOTA), QUOTA_RESET);
+    host_reading = 1;
+    drain(6000);
+  endtask
+
   // Issue one handle on two ports in the same cycle
   task automatic double_read(read_t request);
     while (port_has[0] || port_has[1])
@@ -2056,7 +2420,7 @@ module rob_tb;
     int missing;
     read_t request;
     segment_c segment;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 20000;
     power_on_reset();
     random_starts(start);
     start[3] = 4090;
@@ -2157,6 +2521,10 @@ module rob_tb;
     if (scavenge_hits == 0)
       fail("no guessed handle found a cell");
     check_counters(1);
+
+    // Fill the write queue of the one bank with room
+    lone_bank_case(5, 0);
+    check_counters(1);
     finish_run();
   endtask
 
@@ -2174,6 +2542,7 @@ module rob_tb;
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
       "protocol": test_protocol();
+      "starvation": test_starvation();
       default: begin
         fail($sformatf("no test named %s", test_name));
         finish_run();
@@ -2219,8 +2588,8 @@ module rob_tb;
       begin
         #0.37ns;
         forever begin
-          #1.0ns fabric_clk = 1;
-          #1.0ns fabric_clk = 0;
+          #(fabric_half_ns * 1ns) fabric_clk = 1;
+          #(fabric_half_ns * 1ns) fabric_clk = 0;
         end
       end
       core_loop();
