@@ -125,6 +125,51 @@ stage of both flows was found up to date, and the checks ran again. It passed in
 top's flow check with ``1 found, 1 listed, 0 not listed`` and its early sign-off as ``SIGNOFF PARTIAL`` with
 ``sdc`` open. No run with the rows committed has been made.
 
+Run of commit 6cf9d71
+---------------------
+
+``.ci/run`` on a fresh clone of 6cf9d71, with an empty home folder, passed (exit 0) in 83 minutes beside a
+whole sign-off of the top on the same machine. It built layout-4 (``runs/layout_4.rst``).
+
+.. code-block:: text
+
+   rob_slice sign-off checks 791 s    mutants 27 of 30, PASS
+   rob_top sign-off checks  1377 s    mutants 25 of 30 (83.3%), OPEN as listed
+   rob_slice layout          227 s    final +50.1 / +15.5 ps, 0 violations
+   rob_top layout           1827 s    clean after 15 iterations, final +1.3 / +6.4 ps
+   both flow checks                   CHECK PASS flow_items 0 found, 0 listed, 0 not listed
+   both equivalence checks            equal
+   both early sign-offs               SIGNOFF PARTIAL
+
+Run of commit 8df6133, on landing
+---------------------------------
+
+CI's own run of 8df6133 failed (exit 2) after 37 minutes, when the slice's detailed routing could not write
+its DEF: the machine's disk was full of earlier builds. Nothing in the checkout was at fault, but nothing
+landed. ``.ci/run`` now stops at once, naming the free space, when the build folder's disk has less than
+20 GB free (commit a62e1ec), and the old builds were removed.
+
+Runs of commits ada3ad1 and 69b2a1f
+-----------------------------------
+
+``.ci/run`` on a fresh clone of ada3ad1 passed the slice's sign-off checks (exit 0, mutants 27 of 30) and was
+then stopped, because beside the top's whole sign-off the machine ran short of memory. CI's flow and its
+checks (``make ci-flow NUM_THREADS=4``) then ran on a fresh clone of 69b2a1f, beside the top's whole sign-off,
+and passed (exit 0) in 49 minutes. The commits between them change only run records and the open items. The
+top's sign-off checks of ``make test`` were not repeated there: the top's whole run of the same testbench and
+RTL (``runs/signoff_top_3.rst``) makes the same checks.
+
+.. code-block:: text
+
+   rob_slice sign-off checks 4169 s    PASS (paused 55 minutes for memory)
+   rob_slice layout           294 s    final +50.1 / +15.5 ps, 0 violations
+   rob_top layout            1879 s    clean after 10 iterations, final +31.7 / +6.7 ps
+   both flow checks                    CHECK PASS flow_items 0 found, 0 listed, 0 not listed
+   both equivalence checks             equal (33 s and 76 s)
+   both early sign-offs                SIGNOFF PARTIAL (408 s and 681 s)
+
+Both levels' final DEFs are byte-identical to those of the layout-5 build (``runs/layout_5.rst``).
+
 Notes
 -----
 

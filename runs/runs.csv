@@ -20,3 +20,23 @@ layout-2,14d2d79,rob_top,detail_route,22.6,0,3.8,,0,20700
 layout-2,14d2d79,rob_top,final,18.4,0,6.6,0,0,20754
 ci-8698555,8698555,rob_slice,final,39.5,0,13.2,0,0,20653
 ci-8698555,8698555,rob_top,final,28.1,0,5.8,0,0,
+layout-3,c95542a,rob_slice,final,50.1,0,15.5,0,0,20645
+layout-3,c95542a,rob_top,detail_route,,,,0,3316,
+layout-4,81e36c0,rob_slice,global_place,-22.8,-35.2,,,,
+layout-4,81e36c0,rob_slice,detail_place,58.2,0,,0,,
+layout-4,81e36c0,rob_slice,post_cts,66.3,0,12.0,,,20440
+layout-4,81e36c0,rob_slice,global_route,27.1,0,12.2,0,,20573
+layout-4,81e36c0,rob_slice,detail_route,49.7,0,11.5,,0,20573
+layout-4,81e36c0,rob_slice,final,50.1,0,15.5,0,0,20646
+layout-4,81e36c0,rob_top,global_place,-102.4,-2542.8,,,,
+layout-4,81e36c0,rob_top,detail_place,56.0,0,,0,,
+layout-4,81e36c0,rob_top,post_cts,18.7,0,5.6,,,18549
+layout-4,81e36c0,rob_top,global_route,0.7,0,5.5,0,,20559
+layout-4,81e36c0,rob_top,detail_route,-0.8,-0.8,-19.4,,0,20559
+layout-4,81e36c0,rob_top,final,1.3,0,6.4,0,0,20589
+layout-5,df2e28e,rob_top,global_place,-102.4,-2542.8,,,,
+layout-5,df2e28e,rob_top,detail_place,56.0,0,,0,,
+layout-5,df2e28e,rob_top,post_cts,18.7,0,5.6,,,18549
+layout-5,df2e28e,rob_top,global_route,0.4,0,7.1,0,,21059
+layout-5,df2e28e,rob_top,detail_route,28.7,0,-5.7,,0,21059
+layout-5,df2e28e,rob_top,final,31.7,0,6.7,0,0,21095
