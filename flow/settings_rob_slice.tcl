@@ -82,7 +82,11 @@ set scan_excluded {}
 
 # Placement
 # Setup slack that placement keeps in hand for the clock tree, hold buffers and routed wires (ps).
-set place_setup_margin 40
+# The margins of placement, the tree and global routing are 20 to 25 ps above what the slice's own timing needs,
+# because the minimum period that the SS timing view states counts no clock skew in the slice's favour. With
+# margins of 40, 30 and 25 ps the slice ended at +50.1 ps and its view stated 912.4 ps, over the 909 ps clock
+# that the top checks it against; with 60, 55 and 45 ps it ended at +62.7 ps and the view stated 884.9 ps.
+set place_setup_margin 60
 # Global placement ends before setup repair, which has recovered up to 140 ps on the slice, so its slack
 # lies further from the routed figure (ps).
 set global_place_setup_margin 180
@@ -95,7 +99,7 @@ set clock_wire_layer M5
 set sram_master_pattern {^fakeram}
 set sram_clock_pin clk
 # Setup slack that the stage keeps in hand for routing detours and coupling (ps).
-set cts_setup_margin 30
+set cts_setup_margin 55
 # The tree stage ends before setup repair, which recovered up to 80 ps on the slice, so its slack lies
 # further from the routed figure (ps).
 set clock_tree_setup_margin 100
@@ -109,7 +113,7 @@ set routed_slew_margin 5
 # Routing
 set clock_bottom_layer M4
 # Setup slack that global routing keeps in hand for the detailed router's layers and vias (ps).
-set global_route_setup_margin 25
+set global_route_setup_margin 45
 set detailed_route_iterations 64
 # The ECO's hold buffers and the fill still move the slack of the routed layout, by up to 5 ps at layout-2 (ps).
 set detail_route_setup_margin 10
