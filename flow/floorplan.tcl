@@ -266,10 +266,24 @@ if {[info exists pin_edge_band]} {
 }
 
 # Move a pin position off the supply straps that the grid will lay on its layer
-proc clear_of_straps {along layer straps gap} {
+# A strap also blocks the layers that its vias down to the rails pass through: an M3 pin on the north edge stood
+# on the stack from an M5 strap to the top row's rail, and the grid left that rail unconnected for 54 um.
+proc via_stack_layers {strap_layer connects} {
+  set layers {}
+  foreach connect $connects {
+    lassign $connect lower upper
+    if {$upper eq $strap_layer} {
+      for {set number [expr {[string range $lower 1 end] + 1}]} {$number < [string range $upper 1 end]} {incr number} {
+        lappend layers M$number
+      }
+    }
+  }
+  return $layers
+}
+proc clear_of_straps {along layer straps gap connects} {
   foreach strap $straps {
     lassign $strap strap_layer width spacing pitch offset
-    if {$strap_layer ne $layer} {
+    if {$strap_layer ne $layer && $layer ni [via_stack_layers $strap_layer $connects]} {
       continue
     }
     set low [expr {$offset - $width / 2.0 - $gap}]
@@ -341,7 +355,7 @@ foreach edge_plan $pin_plan {
     if {$port in $middle} {
       set layer $clock_layer
     }
-    set along [clear_of_straps $along $layer $straps $strap_clearance]
+    set along [clear_of_straps $along $layer $straps $strap_clearance $connects]
     switch $edge {
       north { set location [list $along [ord::dbu_to_microns [$die yMax]]] }
       south { set location [list $along 0] }
