@@ -170,6 +170,28 @@ RTL (``runs/signoff_top_3.rst``) makes the same checks.
 
 Both levels' final DEFs are byte-identical to those of the layout-5 build (``runs/layout_5.rst``).
 
+Run of commit ee4fcb1
+---------------------
+
+``.ci/run`` on a fresh clone of ee4fcb1, on a new machine with an empty build folder and nothing else built,
+passed (exit 0) in 73 minutes 43 seconds. Its first half ran beside the main build of layouts 6 and 7, with
+about four more cores busy.
+
+.. code-block:: text
+
+   rob_slice sign-off checks  753 s   exit 0 (mutants pass)
+   rob_top sign-off checks   1141 s   exit 0 (mutants open, listed)
+   rob_slice layout           251 s   exit 0
+   rob_top layout            1604 s   exit 0
+   both flow checks                   CHECK PASS flow_items 0 found, 0 listed, 0 not listed
+   both SLVT checks                   3.9% and 13.1% (limit 32%)
+   both equivalence checks            exit 0 (28 s and 65 s)
+   both early sign-offs               exit 0 (335 s and 600 s)
+
+The flow of ee4fcb1 is that of layout-5, and both levels came out with its figures (slice +50.1 / +15.5 ps,
+top +31.7 / +6.7 ps, 137,004 cells at the top). The previous CI run on record had stopped after 37 minutes on a
+full disk during the slice's detailed route; ``.ci/run`` now checks the free space first.
+
 Notes
 -----
 

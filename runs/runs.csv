@@ -40,3 +40,15 @@ layout-5,df2e28e,rob_top,post_cts,18.7,0,5.6,,,18549
 layout-5,df2e28e,rob_top,global_route,0.4,0,7.1,0,,21059
 layout-5,df2e28e,rob_top,detail_route,28.7,0,-5.7,,0,21059
 layout-5,df2e28e,rob_top,final,31.7,0,6.7,0,0,21095
+layout-7,41a6f08,rob_slice,global_place,-38.6,-68.0,,,,
+layout-7,41a6f08,rob_slice,detail_place,80.4,0.0,,,,
+layout-7,41a6f08,rob_slice,post_cts,73.1,0.0,12.0,,,7118
+layout-7,41a6f08,rob_slice,global_route,22.2,0.0,12.2,0,,7251
+layout-7,41a6f08,rob_slice,detail_route,53.2,0.0,10.9,,0,7251
+layout-7,41a6f08,rob_slice,final,53.3,0.0,14.4,0,0,7344
+layout-7,41a6f08,rob_top,global_place,-122.0,-2825.0,,,,
+layout-7,41a6f08,rob_top,detail_place,62.1,0.0,,,,
+layout-7,41a6f08,rob_top,post_cts,28.3,0.0,6.1,,,18880
+layout-7,41a6f08,rob_top,global_route,-37.0,-116.8,6.1,0,,22044
+layout-7,41a6f08,rob_top,detail_route,-78.8,-60439.0,-27.1,,0,22044
+layout-7,41a6f08,rob_top,final,-13.4,-16.1,4.8,0,0,22187
