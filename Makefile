@@ -51,14 +51,19 @@ include scripts/checks.mk
 SYNTH_SETUP_MARGIN = 45
 export SYNTH_SETUP_MARGIN
 
-SLICE_LIB ?= $(wildcard $(BUILD)/rob_slice/abstract/rob_slice_SS.lib)
-SLICE_LEF ?= $(wildcard $(BUILD)/rob_slice/abstract/rob_slice.lef)
+# The top is synthesized against the slice's SS timing view and LEF, so its synthesis waits for them. A
+# wildcard here was read when make started, so a build from an empty folder synthesized the top without them.
+SLICE_LIB = $(BUILD)/rob_slice/abstract/rob_slice_SS.lib
+SLICE_LEF = $(BUILD)/rob_slice/abstract/rob_slice.lef
 
 $(BUILD)/rob_slice/1_synth.stamp: $(RTL) constraints/rob_slice.sdc $(SYNTH_SCRIPT) tools/synth_slack.sh $(TECH_MK) Makefile FORCE
 	$(content_stamp)
 
-$(BUILD)/rob_top/1_synth.stamp: $(RTL) constraints/rob_top.sdc $(SYNTH_SCRIPT) tools/synth_slack.sh $(TECH_MK) Makefile $(SLICE_LIB) $(SLICE_LEF) FORCE
+$(BUILD)/rob_top/1_synth.stamp: $(RTL) constraints/rob_top.sdc $(SYNTH_SCRIPT) tools/synth_slack.sh $(TECH_MK) Makefile \
+  $(SLICE_LIB) $(SLICE_LEF) FORCE
 	$(content_stamp)
+
+$(SLICE_LIB) $(SLICE_LEF): $(BUILD)/rob_slice/abstract.stamp ;
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	@mkdir -p $(@D)/logs
