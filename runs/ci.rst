@@ -192,6 +192,28 @@ The flow of ee4fcb1 is that of layout-5, and both levels came out with its figur
 top +31.7 / +6.7 ps, 137,004 cells at the top). The previous CI run on record had stopped after 37 minutes on a
 full disk during the slice's detailed route; ``.ci/run`` now checks the free space first.
 
+Run of commit 41a6f08
+---------------------
+
+``.ci/run`` on a fresh clone of 41a6f08 (layout-7) passed (exit 0) in 94 minutes 48 seconds, beside the slice's
+seventh whole sign-off and the main build's top. The top's flow ends at -0.7 ps of setup, which the flow check
+found listed among the open items.
+
+.. code-block:: text
+
+   rob_slice sign-off checks 1082 s   exit 0
+   rob_top sign-off checks   1328 s   exit 0 (mutants open, listed)
+   rob_slice layout           356 s   exit 0, final +53.3 / +14.4 ps
+   rob_top layout            2037 s   exit 0, final -0.7 / +6.3 ps, 0 violations after 11 iterations
+   both flow checks                   CHECK PASS (the top's setup miss listed)
+   both SLVT checks                   3.7% and 11.3% (limit 32%)
+   both equivalence checks            exit 0 (43 s and 66 s)
+   both early sign-offs               exit 0 (421 s and 792 s)
+
+This run's build is layout-7's top (``runs/layout_7.rst``). After it had passed its flow check, the fix of the
+top's synthesis prerequisites (commit 1f09a5e) was tried in its folder: ``make ci-rob_top-route`` synthesized
+the top again to the same netlist (80,472 cells) and redid no stage of its layout.
+
 Notes
 -----
 

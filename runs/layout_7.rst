@@ -1,10 +1,13 @@
 Layouts 6 and 7
 ===============
 
-Both were built on a new machine from an empty build folder with ``make route handoff NUM_THREADS=4
-ROUTE_THREADS=4``. The same command on the flow of layout-5 first gave back layout-5 at both levels (slice
-+50.1 / +15.5 ps with 47,893 cells, top +31.7 / +6.7 ps with 137,004 cells). With eight threads the slice came
-out the same but the top did not (+5.9 / +7.1 ps), so every layout on record keeps four threads.
+Both were built on a new machine with ``make route handoff NUM_THREADS=4 ROUTE_THREADS=4``, layout-6 in a build
+folder that held layout-5, and layout-7's slice in an empty one; layout-7's top comes from CI's run (below). The
+same command on the flow of layout-5 first gave back layout-5 at both levels (slice
++50.1 / +15.5 ps with 47,893 cells, top +31.7 / +6.7 ps with 137,004 cells). A first build with eight threads,
+from an empty folder, gave the same slice but another top (+5.9 / +7.1 ps); that top had been synthesized
+without the slice's views (see layout-7 below), so the build shows nothing about the thread count. Every layout
+on record keeps four threads, as CI does.
 
 Layout-6: slice margins (commit b7364af)
 ----------------------------------------
@@ -42,6 +45,13 @@ top row's rail out (``reports/3_pdn_failed_vias.rpt``), among them the only one 
 um. The floorplan now keeps pins clear of the layers that a strap's vias pass through as well. The slice's grid
 has no failed VSS via, and the slice passed its seventh whole sign-off with 0.52% of drop.
 
+Layout-7's top is the one that CI's run of commit 41a6f08 built (``runs/ci.rst``). The main build of the same
+commit, started by ``make route handoff`` in an empty build folder, synthesized the top without the slice's
+views: the Makefile took them by a wildcard read when make started, before the slice existed. That top had
+83,068 cells at synthesis against 80,472, and 151,275 after routing with -13.4 ps of setup. Commit 1f09a5e makes
+the views prerequisites of the top's synthesis; CI, which synthesizes the top in a make of its own after the
+slice, gave the same netlist with the fix as without it.
+
 .. list-table::
    :header-rows: 1
 
@@ -50,36 +60,34 @@ has no failed VSS via, and the slice passed its seventh whole sign-off with 0.52
      - top setup / hold (ps)
    * - detailed placement
      - +80.4
-     - +62.1
+     - +67.9
    * - clock tree, before its repair
      - -23.2 / -68.8
-     - -55.3 / -101.2
+     - -45.6 / -92.8
    * - after the clock tree's repair
      - +73.1 / +12.0
-     - +28.3 / +6.1
+     - +10.8 / +5.6
    * - global route
      - +22.2 / +12.2, no overflow
-     - -37.0 / +6.1, no overflow
+     - +1.8 / +5.1, no overflow
    * - detailed route
      - +53.2 / +10.9, no violation
-     - -83.5 / -31.8 as the ECO reads it (total -65.6 ns), no violation after 20 iterations
+     - -38.7 / +3.1, no violation
    * - final, after the ECO
      - +53.3 / +14.4
-     - **-13.4** / +4.8
+     - **-0.7** / +6.3
 
 The slice has 48,388 cells and SLVT is 3.7% of them; its SS view states a minimum period of 878.8 ps. The top
-has 151,275 cells, 14,271 more than layout-5, most of them hold buffers (global routing took it from 115,486 to
-149,580), and SLVT is 14.2% of them (``make check-slvt``, limit 32%). Its detailed route needed 20 iterations against 10 on layout-5.
+has 139,474 cells, 2,470 more than layout-5, and SLVT is 11.3% of them (CI's SLVT check, limit 32%).
 
-The top misses setup in the flow's own extracted timing by 13.4 ps, on a path from the read response register
-of port 1 to the output ``read1_resp_data[229]``, which carries seven hold buffers (about 230 ps at SS) ahead of
-its output buffer. The next paths miss by 1.8 ps and less. The detailed route left a total negative slack of
--65.6 ns, which the ECO's repair cut to -16.5 ps. A comparison of the slice's FF views, with layout-5's slice built again from commit ee4fcb1 for it, shows
-where the hold buffers come from: the hold requirement of the slice's 482 inputs rose by 8.0 ps on average
-(96.6 to 104.7 ps; by up to 28.9 ps on one pin), and the view's clock tree paths by 6.5 ps (minimum) and 12.2 ps
-(maximum). Every input of the six copies then needs that much more delay from the spine. Why the top's timing
-fell so far in detailed routing has not been found yet; the miss is open (``rob_top:slack`` in
-``signoff/pending``).
+The top misses setup in the flow's own extracted timing by 0.7 ps (total -1.1 ps), on two paths from the inputs
+``ingress5_tag[9]`` and ``ingress3_data[107]`` to their lane registers, the first through three hold buffers.
+Detailed routing took the top from +1.8 ps at global route to -40.8 ps (total -659 ps, as the ECO reads it),
+and the ECO's repair brought it back to -0.7 ps. The miss is open (``flow_rob_top_setup`` in
+``signoff/pending``). The slice's FF view of layout-7 asks 8.0 ps more hold at its 482 inputs on average than
+layout-5's (96.6 against 104.7 ps, up to 28.9 ps more on one pin), and its clock tree paths are 6.5 ps (minimum)
+and 12.2 ps (maximum) longer; layout-5's slice was built again from commit ee4fcb1 for the comparison.
 
-Flat timing of the whole hierarchy (``make check-flat-timing``) and the stage slack check were run on layout-7;
-see the README's table for their figures. The layer RC check and idle power were not run on layouts 6 and 7.
+Flat timing of the whole hierarchy, the stage slack check and the SLVT check were run on this build; see the
+README's table for their figures. The layer RC check and idle power were not run on layouts 6 and 7, and no
+sign-off check of the top has judged layout-7.

@@ -46,9 +46,9 @@ layout-7,41a6f08,rob_slice,post_cts,73.1,0.0,12.0,,,7118
 layout-7,41a6f08,rob_slice,global_route,22.2,0.0,12.2,0,,7251
 layout-7,41a6f08,rob_slice,detail_route,53.2,0.0,10.9,,0,7251
 layout-7,41a6f08,rob_slice,final,53.3,0.0,14.4,0,0,7344
-layout-7,41a6f08,rob_top,global_place,-122.0,-2825.0,,,,
-layout-7,41a6f08,rob_top,detail_place,62.1,0.0,,,,
-layout-7,41a6f08,rob_top,post_cts,28.3,0.0,6.1,,,18880
-layout-7,41a6f08,rob_top,global_route,-37.0,-116.8,6.1,0,,22044
-layout-7,41a6f08,rob_top,detail_route,-78.8,-60439.0,-27.1,,0,22044
-layout-7,41a6f08,rob_top,final,-13.4,-16.1,4.8,0,0,22187
+layout-7,41a6f08,rob_top,global_place,-83.4,-2730.8,,,,
+layout-7,41a6f08,rob_top,detail_place,67.9,0.0,,,,
+layout-7,41a6f08,rob_top,post_cts,10.8,0.0,5.6,,,18602
+layout-7,41a6f08,rob_top,global_route,1.8,0.0,5.1,0,,20801
+layout-7,41a6f08,rob_top,detail_route,-38.7,-561.8,3.1,,0,20801
+layout-7,41a6f08,rob_top,final,-0.7,-1.1,6.3,0,0,20828
