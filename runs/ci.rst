@@ -214,6 +214,24 @@ This run's build is layout-7's top (``runs/layout_7.rst``). After it had passed 
 top's synthesis prerequisites (commit 1f09a5e) was tried in its folder: ``make ci-rob_top-route`` synthesized
 the top again to the same netlist (80,472 cells) and redid no stage of its layout.
 
+Run of commit 1f09a5e
+---------------------
+
+``.ci/run`` on a fresh clone of 1f09a5e, with the machine otherwise idle for most of the run, passed all of its
+steps (exit 0) in 77 minutes 49 seconds. The top's synthesis, which now waits for the slice's views, gave the
+same netlist as in the run of 41a6f08 (80,472 cells), and the top's flow ended at the same -0.7 ps, listed
+among the open items. The commits after 1f09a5e change only run records, the README and the open items' texts.
+
+.. code-block:: text
+
+   rob_slice sign-off checks  931 s   exit 0
+   rob_top sign-off checks   1230 s   exit 0 (mutants open, listed)
+   rob_slice layout           257 s   exit 0
+   rob_top layout            1573 s   exit 0
+   both flow checks                   CHECK PASS (the top's setup miss listed as flow_rob_top_setup)
+   both equivalence checks            exit 0 (26 s and 56 s)
+   both early sign-offs               exit 0 (286 s and 616 s)
+
 Notes
 -----
 
