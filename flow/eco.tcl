@@ -50,6 +50,45 @@ proc net_signature {net} {
   return [lsort $pins]
 }
 
+# Ports that meet logic with no buffer between: inputs with a load that is neither a buffer nor an inverter, outputs
+# whose driver is neither. Timing repair can take a port's buffer into the gate behind it: the placement stage's
+# repair did so at read2_valid on layout-7's top. Clock ports, whose first cells the tree builds, and the scan
+# ports, which are stitched after the ports are buffered, are left out.
+proc unbuffered_ports {block} {
+  global scan_in_port scan_out_port
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      lappend clock_ports [get_name [lindex [get_property $clock sources] 0]]
+    }
+  }
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $clock_ports
+        || [string match "$scan_in_port\\\[*" $name] || [string match "$scan_out_port\\\[*" $name]} {
+      continue
+    }
+    set direction [$bterm getIoType]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set cell [expr {[$master isBlock] ? {} : [lindex [get_lib_cells [$master getName]] 0]}]
+      set buffer [expr {$cell ne {} && ([$cell is_buffer] || [$cell is_inverter])}]
+      if {$direction eq "INPUT" && [$iterm isInputSignal] && !$buffer} {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal] && !$buffer} {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    if {$pins ne {}} {
+      lappend found [list $name $direction $pins]
+    }
+  }
+  return $found
+}
+
 # Record the cells and nets as routed
 set before [slack_line before]
 puts "eco: $before"
@@ -70,12 +109,33 @@ foreach net [$block getNets] {
 # Hold repair keeps the scan enable at 0 here, because the shift paths were repaired before routing and the
 # remaining slack is reported below.
 global_route -start_incremental
+set port_buffers 0
+set port_nets {}
+foreach port [unbuffered_ports $block] {
+  lassign $port name direction pins
+  if {$direction eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer_cell -load_pins [get_pins $pins] -load_pins_on_diff_nets \
+      -buffer_name port_buffer -net_name port_net
+  } else {
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [[[$block findBTerm $name] getNet] getName]] \
+      -buffer_name port_buffer -net_name port_net
+  }
+  puts "eco: buffer put between port $name and [join $pins {, }]"
+  incr port_buffers
+  # Keep the repairs below off the port's own net, so that it keeps the new buffer
+  set net [[$block findBTerm $name] getNet]
+  lappend port_nets $net
+  $net setDoNotTouch 1
+}
 scan_shift_paths 1
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
 scan_shift_paths 0
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 
 # Free the wires of every net whose pins were added, removed, resized or moved
 set touched 0
@@ -117,6 +177,12 @@ if {$touched > 0} {
 # Save the checkpoint
 write_db $build/6_3_eco.odb
 
+# No port may be left unbuffered
+set left [unbuffered_ports $block]
+if {$left ne {}} {
+  error "eco: ports still meet logic with no buffer: [join [lmap port $left {lindex $port 0}] {, }]"
+}
+
 # Time the result on wires extracted again, with the shift paths' hold
 extract_parasitics -ext_model_file $rules
 write_spef $build/6_3_eco.spef
@@ -135,6 +201,7 @@ puts $report "worst slack [format %.1f [sta::worst_slack -max]] ps"
 puts $report "total negative slack [format %.1f [sta::total_negative_slack -max]] ps"
 puts $report "worst hold slack [format %.1f [sta::worst_slack -min]] ps"
 puts $report "worst hold slack with the scan enable free [format %.1f $shift_hold] ps"
+puts $report "port buffers added $port_buffers"
 puts $report "nets routed again $touched"
 puts $report "router violations $violations"
 puts $report $before

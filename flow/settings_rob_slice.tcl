@@ -109,6 +109,10 @@ set routed_hold_margin 10
 # Slew and load margin of the routed repair, in percent of the library's limits, for the gap between the flow's
 # extraction and sign-off's (about 3% in wire capacitance on the slice).
 set routed_slew_margin 5
+# Setup slack that the routed ECO's repair keeps in hand. The slice ends about 50 ps above its clock, so none (ps).
+set routed_setup_margin 0
+# Buffer that the routed ECO puts between a port and logic that it meets unbuffered
+set port_buffer_cell BUFx2_ASAP7_75t_R
 
 # Routing
 set clock_bottom_layer M4
