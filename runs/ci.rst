@@ -232,6 +232,25 @@ among the open items. The commits after 1f09a5e change only run records, the REA
    both equivalence checks            exit 0 (26 s and 56 s)
    both early sign-offs               exit 0 (286 s and 616 s)
 
+Run of commit f4bbb31
+---------------------
+
+``.ci/run`` on a fresh clone of f4bbb31 passed all of its steps (exit 0) in 85 minutes 14 seconds, while the
+fourth whole sign-off of the top and a run of sign-off's slack and electrical checks shared the machine. It
+built layout-8: both levels equal layout-7 up to detailed routing, and the routed ECO put a buffer at the top's
+``read2_valid`` and ended the top at +3.8 ps (``runs/layout_8.rst``). The flow checks found nothing at either
+level, so the row for the top's former setup miss is gone.
+
+.. code-block:: text
+
+   rob_slice sign-off checks  863 s   exit 0
+   rob_top sign-off checks   1248 s   exit 0 (mutants open, listed)
+   rob_slice layout           329 s   exit 0
+   rob_top layout            1822 s   exit 0
+   both flow checks                   CHECK PASS flow_items 0 found (112 s and 287 s)
+   both equivalence checks            exit 0 (33 s and 72 s)
+   both early sign-offs               exit 0 (405 s and 771 s)
+
 Notes
 -----
 

@@ -52,3 +52,7 @@ layout-7,41a6f08,rob_top,post_cts,10.8,0.0,5.6,,,18602
 layout-7,41a6f08,rob_top,global_route,1.8,0.0,5.1,0,,20801
 layout-7,41a6f08,rob_top,detail_route,-38.7,-561.8,3.1,,0,20801
 layout-7,41a6f08,rob_top,final,-0.7,-1.1,6.3,0,0,20828
+layout-8,f4bbb31,rob_slice,final,53.3,0.0,14.4,0,0,7344
+layout-8,f4bbb31,rob_top,detail_route,-38.7,-561.8,3.1,,0,20801
+layout-8,f4bbb31,rob_top,eco,4.0,0.0,6.3,,0,
+layout-8,f4bbb31,rob_top,final,3.8,0.0,6.3,0,0,20828
