@@ -148,7 +148,16 @@ set global_place_setup_margin 180
 set place_density 0.60
 
 # Finishing
-set filler_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+# The bands and channels beside the slices hold few cells. Filled with the two filler widths alone (0.054 and
+# 0.108 um), layout-8's top had 1,755,676 fill instances and a final database of 770 MB. Decap cells up to
+# 1.188 um wide fill the long gaps with 274,620 instances (424 MB), and add decoupling to the grid. They are
+# spacers like the fillers, with supply pins only, no timing view and no metal above M1.
+set filler_cells {}
+foreach filler_master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach filler_flavor {L R SL} {
+    lappend filler_cells ${filler_master}_ASAP7_75t_$filler_flavor
+  }
+}
 
 # Picture
 set picture_density 1
