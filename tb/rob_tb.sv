@@ -2260,7 +2260,74 @@ module rob_tb;
     wait_cycles(200);
     drain(8000);
     check_counters(1);
+    bring_up_race();
     finish_run();
+  endtask
+
+  function automatic string response_name(bit resp);
+    return resp ? "ERROR" : "OKAY";
+  endfunction
+
+  // Read SNAPSHOT and FREE_HANDLES at each fabric cycle from the end of a core reset until the core domain is
+  // surely up. The ERROR rule is one for every core register, so both must answer alike at every offset, and a
+  // read that ends with OKAY must have waited for the snapshot that the bring-up takes by itself.
+  task automatic bring_up_race();
+    localparam int OFFSETS = 13;
+    logic [11:0] targets [2] = '{REG_SNAPSHOT, REG_FREE_HANDLES};
+    bit answers [2][OFFSETS];
+    realtime edge_time;
+    real core_period_ns;
+    logic [31:0] value;
+    logic [31:0] status;
+    bit resp;
+
+    // Lock the fabric clock to four core periods, so that every bring-up meets the same edges
+    @(posedge clk);
+    edge_time = $realtime;
+    @(posedge clk);
+    core_period_ns = $realtime - edge_time;
+    fabric_half_ns = 2.0 * core_period_ns;
+    repeat (4) @(posedge fabric_clk);
+    $display("cycle %0d: bring-up race with a fabric period of %0.3f ns", cycle, 2.0 * fabric_half_ns);
+
+    for (int offset = 0; offset < OFFSETS; offset++) begin
+      for (int t = 0; t < 2; t++) begin
+        assert_core_reset();
+        wait_cycles(20);
+        repeat (8) @(posedge fabric_clk);
+        #0.5ns;
+        release_core_reset();
+        repeat (offset) @(posedge fabric_clk);
+        if (offset > 0)
+          #0.5ns;
+        u_ahb.start_now = 1;
+        u_ahb.read(targets[t], value, resp);
+        answers[t][offset] = resp;
+
+        // Read STATUS in the very next transfer
+        if (!resp) begin
+          u_ahb.start_now = 1;
+          reg_read(REG_STATUS, status);
+          if (status[2] !== 1'b0)
+            fail($sformatf("read of 0x%03h %0d fabric cycles after the core reset ended before its snapshot",
+                           targets[t], offset));
+        end
+        wait_core_ready();
+        wait_status_clear(2, "snapshot of the bring-up");
+        wait_config();
+      end
+      $display("cycle %0d: %0d fabric cycles after the core reset, SNAPSHOT answered %0s and FREE_HANDLES %0s", cycle,
+               offset, response_name(answers[0][offset]), response_name(answers[1][offset]));
+      if (answers[0][offset] != answers[1][offset])
+        fail($sformatf("SNAPSHOT and FREE_HANDLES answered unlike %0d fabric cycles after the core reset", offset));
+    end
+
+    // The first cycle after the reset is down and the last offset lies past the latest rise of STATUS bit 0
+    if (!answers[1][0])
+      fail("FREE_HANDLES read in the first cycle after the core reset answered OKAY");
+    if (answers[1][OFFSETS-1])
+      fail("FREE_HANDLES read after the core domain must be up answered ERROR");
+    fabric_half_ns = 1.0;
   endtask
 
   // Fabric reset alone in mid-traffic and in mid-handshake
