@@ -782,7 +782,8 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``.
    * - ``+test=core_reset``
      - a core reset alone in mid-traffic, a reset between the two beats of a cell, an ingress beat in the first
        cycle after the reset (refused) and after the enable (accepted), an AHB access in the first cycle after,
-       contexts reused after the reset
+       contexts reused after the reset, and reads of two core registers in each fabric cycle of the bring-up,
+       which must answer alike
    * - ``+test=fabric_reset``
      - a fabric reset alone in mid-traffic and in mid-handshake, restart of a stream after it, an AHB access in
        the first cycle after
