@@ -56,3 +56,7 @@ layout-8,f4bbb31,rob_slice,final,53.3,0.0,14.4,0,0,7344
 layout-8,f4bbb31,rob_top,detail_route,-38.7,-561.8,3.1,,0,20801
 layout-8,f4bbb31,rob_top,eco,4.0,0.0,6.3,,0,
 layout-8,f4bbb31,rob_top,final,3.8,0.0,6.3,0,0,20828
+layout-9,207f43a,rob_slice,final,53.3,0.0,14.4,0,0,7344
+layout-9,207f43a,rob_top,detail_route,-38.7,-561.8,3.1,,0,20801
+layout-9,207f43a,rob_top,eco,4.0,0.0,6.3,,0,
+layout-9,207f43a,rob_top,final,3.7,0.0,6.4,0,0,20828
