@@ -251,6 +251,24 @@ level, so the row for the top's former setup miss is gone.
    both equivalence checks            exit 0 (33 s and 72 s)
    both early sign-offs               exit 0 (405 s and 771 s)
 
+Run of commit 22f7658
+---------------------
+
+``.ci/run`` on a fresh clone of 22f7658 passed all of its steps (exit 0) in 71 minutes, beside the project's
+own idle power check. It built layout-9, with decap cells in the top's fill (``runs/layout_9.rst``), and ran
+the testbench with the reads through the core's bring-up, on which the top's mutant check now passes. The
+clone had no locked limits beside it, so ``lock`` had nothing to compare (N/A).
+
+.. code-block:: text
+
+   rob_slice sign-off checks  751 s   exit 0
+   rob_top sign-off checks   1106 s   exit 0 (mutants pass)
+   rob_slice layout           211 s   exit 0
+   rob_top layout            1429 s   exit 0
+   both flow checks                   exit 0 (80 s and 156 s)
+   both equivalence checks            exit 0 (28 s and 61 s)
+   both early sign-offs               exit 0 (307 s and 536 s)
+
 Notes
 -----
 
