@@ -72,6 +72,7 @@ Own checks on layout-9
 The idle power and flat timing checks were started in the same call, and stopped when the simulator's build
 of the routed netlists for the idle power check took 9 GB beside the top's sign-off, whose own process was then
 stopped by the kernel for want of memory. Flat timing was run again alone once the sign-off had ended
-(``make check-flat-timing``): setup +55.7 ps and hold +25.0 ps, as on layouts 7 and 8. The idle power check was
-not run again on layout-9, and its last figure stands (9.0% on layout-2). The flow check of the top
+(``make check-flat-timing``): setup +55.7 ps and hold +25.0 ps, as on layouts 7 and 8. A second try of the idle power
+check, beside CI's run, was stopped when the session ended, after its simulation and before its power figures,
+so its last figure stands (9.0% on layout-2). The flow check of the top
 (``make check-flow-rob_top``) passes on layout-9 with nothing found.
