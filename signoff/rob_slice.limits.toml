@@ -33,3 +33,10 @@ ir_drop_pct = 1.0
 # SRAM power for the drop analysis: 2.0 mW a 256x64, 1.2 mW a 256x32.
 [power]
 macro_mw = { fakeram_256x64 = 2.0, fakeram7_256x32 = 1.2 }
+
+# Outline at RTL freeze: the SRAMs and cells of the frozen slice at 62%
+# utilization give 190.08 x 169.02 um (32,127 um2); the ceiling leaves
+# room for about five cell rows more.
+[[goal]]
+figure = "die_area_um2"
+max = 32400

@@ -95,3 +95,10 @@ min = 1000
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: six slices at 62% utilization in two rows of
+# three, channels within 12 um, the spine and the pin bands, at 1.5:1
+# (642.82 x 430.38 um now; 645.6 x 430.4 um at exactly 1.5:1).
+[[goal]]
+figure = "die_area_um2"
+max = 278000
