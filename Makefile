@@ -244,12 +244,14 @@ clean:
 
 # Whole sign-off: every level rebuilt from an empty build folder to GDS, the sign-off command at each level
 # (the slice first, since the top's run reads its verdict), then the project's own checks; every step runs,
-# and the target fails if any of them did
+# and the target fails if any of them did. SIGNOFF_ARGS=--record also writes the run's figures to runs/signoff.csv.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(TECH_DIR)
 	$(MAKE) route handoff
 	status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; done; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
